@@ -1,0 +1,78 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it
+and worked concrete cases through it. A second reading of the plan and the
+requirements added cases C1 to C6. Each row gives the failing case, its
+severity, what was changed and what covers it. Test names are the testbench's
+runs (``+test=NAME``); run names are records in ``runs/``.
+
+First review
+------------
+
+===== ========= ========================================== ============================================ ===============================
+id    severity  failing case                               fix                                          covered by
+===== ========= ========================================== ============================================ ===============================
+R1    serious   SOURCE 7, CLOSE 3, SOURCE 8 with the last  Slot state follows the stream order. A CLOSE  ``directed`` (last update of a
+                update of slot 3 in SOURCE 7: the entry    covers only the SOURCEs ahead of it, and     slot in the last pair before
+                was held behind the pass and the lane      only later SOURCEs' entries wait for its     its CLOSE)
+                deadlocked                                 pass.
+R2    serious   A slot reused right after its CLOSE        The pass runs first in the window, entries   ``workload``, ``directed`` (16
+                waited for the multipole pass and cost a   of reopened slots issue last and wait only   and 18 entries on a reopened
+                box up to 1,024 cycles                     for the pass's last row.                     slot)
+R3    serious   A pass read sums that its lane never       Valid bit per slot and term. An invalid      ``directed`` (zero count in one
+                wrote (old target, or never written after  term reads zero, the pass clears the bits,   direction, CLOSE right after
+                reset)                                     and the core reset clears them all.          reset)
+R4    moderate  Registered valid and pop on both sides     ``lc_`` is credit-based with a 4-beat FIFO   every run with le_credit
+                repeated and dropped contribution beats    per lane in the engine.                      back-pressure
+R5    serious   Clock gates stayed shut during reset, so   Each clock gate opens while its domain's     four-state reset simulation,
+                gated registers kept old values            reset is asserted.                           ``reset_core``
+R6    serious   The ring handshake ignored the other       Each domain's reset is synchronized into     ``reset_ring``, ``reset_core``
+                domain's reset: double writes, stale       the other half and ends the handshake on
+                acknowledges, a stalled ring               both sides. NOT_SERVED while the core is in
+                                                           reset or busy.
+R7    serious   Credit counters reloaded full credits at   Every counter resets to zero and the         ``reset_core``
+                reset and overran the receiver             receiver returns its full count after its
+                                                           own reset.
+R8    serious   The lane's macros could not be fed within  The M6 reservation is a repeating third of   lane IR drop at sign-off, the
+                1.0% drop with one reserved M6 band        the tracks in every grid period, so M6       floorplan check of the reserved
+                                                           straps cross the macros.                     tracks
+R9    serious   The macro band did not fit the edge and    Staging memory below the band, a 16 um bank  lane trial placement and global
+                the bank channel was over capacity         channel, shared table buses, hold buffers    route (``runs/``)
+                                                           below the band.
+R10   moderate  No room for hold buffers and the clock     Synthesized logic planned at about 22,500    first synthesis and trial
+                tree in 28,000 placed cells                cells a lane; ``TRANSLATORS`` chosen on the  placement (``runs/``)
+                                                           placed count.
+R11   moderate  Three adds and 420 um of wire in one       The running sum is registered at each        engine placed timing
+                merge cycle                                column.                                      (``runs/``)
+R12   moderate  A full-scale product overflowed a 32-bit   Product shift and sat32, saturating          ``directed`` (full scale), the
+                sum                                        accumulate with a sticky flag.               model's self-tests
+===== ========= ========================================== ============================================ ===============================
+
+Second reading
+--------------
+
+===== ========= ========================================== ============================================ ===============================
+id    severity  failing case                               fix                                          covered by
+===== ========= ========================================== ============================================ ===============================
+C1    serious   After a reset of the engine alone the      ``le_tx_up`` and ``le_rx_up`` levels. The    ``reset_core`` (engine alone,
+                output link had no credits and hung; a     link is up only while both are high, the     idle link), ``rx_reset``
+                receiver reset alone gave the engine 16    engine counts credits only then, and the
+                extra credits                              receiver returns 16 fresh credits on each
+                                                           rise.
+C2    serious   A core reset in mid-message left the       ``mp_first`` and ``le_first`` mark first     ``reset_core`` (reset in a
+                input and output streams misframed         beats. Lanes discard beats until a first     15-beat SOURCE)
+                                                           beat, the receiver drops a partial result.
+C3    serious   Two CLOSEs ahead of a SOURCE that reuses   Every pass for a CLOSE ahead of SOURCE n     ``directed`` (eight CLOSEs, then
+                the second slot deadlocked the lane        runs before the multipole pass of SOURCE     a SOURCE reusing all eight
+                                                           n + 1 (schedule rule 2).                     slots)
+C4    moderate  The narrowing to 16 bits had no overflow   Every narrowing shifts, then saturates and   ``directed`` (full scale), the
+                rule, so large sums changed sign           sets a flag. Only the final stage's          model's self-tests
+                                                           rounding changes in the first late change.
+C5    moderate  A register access cut off by a core reset  Exactly one NOT_SERVED reply for the         ``reset_core`` (reset during a
+                got no reply                               pending request. An interrupted write may    ring handshake)
+                                                           or may not have taken effect.
+C6    serious   Lanes lost lc credits that arrived before  The engine returns a lane's initial lc       ``reset_core``, every run
+                their pipelined reset ended                credits only after that lane's first
+                                                           bc_credit after reset.
+===== ========= ========================================== ============================================ ===============================
