@@ -68,7 +68,9 @@ counts when ``le_rx_up`` was high in the cycle of the credit). The receiver
 must keep these rules, which the engine relies on:
 
 1. It raises ``le_rx_up`` when its own reset has ended and no later than its
-   first credit.
+   first credit. Once low, ``le_rx_up`` stays low for at least two cycles,
+   because the engine registers the pin and a one-cycle drop could let an
+   old beat through.
 2. When it sees ``le_tx_up`` rise, or its own ``le_rx_up`` rise while
    ``le_tx_up`` is high, it empties its buffer and returns exactly 16
    credits.
@@ -118,8 +120,20 @@ serves one request at a time. A request for this node that arrives while the
 node is serving another one, or while the core is in reset, is turned into a
 NOT_SERVED reply in its own place in the stream. Otherwise the node takes the
 request off the ring, performs it in the core, and later puts the reply into a
-gap in the passing stream of at least three idle cycles, so a reply never
-splits a packet. The time to a reply is not specified. A write to target 6
+gap of at least four idle cycles in the passing stream, so that the reply
+never splits a packet and keeps an idle cycle on each side. The time to a
+reply is not specified.
+
+A reply copies the request's header with bit 27 set and the status filled
+in. Its data beat is zero unless it answers a successful read. A lone valid
+beat after an idle cycle (the tail of a packet cut by a ring reset) is taken
+as a header: if it is a request for this node it is dropped without a reply,
+and otherwise it is passed on as a one-beat packet.
+
+If the ring half sees the core in reset at any time before the reply of a
+served request leaves, the reply is NOT_SERVED, even where the access had
+finished. For about two ring cycles after a ring reset, requests for this
+node get NOT_SERVED while the core's state is synchronized again. A write to target 6
 is performed on all six lanes, and its reply carries the worst status of the
 six.
 
