@@ -19,6 +19,18 @@ package pwt_lane_pkg;
   localparam int OFFSETS = 32;
   localparam int MAX_ENTRIES = 32;
 
+  // lane queues: source records (one per staging half), pending CLOSEs and
+  // finished results
+  localparam int RECORDS = 2;
+  localparam int CLOSE_DEPTH = 4;
+  localparam int RESULTS = 2;
+
+  // source sequence numbers, compared modulo 16
+  localparam int SEQUENCE_WIDTH = 4;
+
+  // translator tag, {slot, term}
+  localparam int TERM_TAG_WIDTH = 9;
+
   // table select in TABLE_ADDR
   localparam logic [2:0] TABLE_CONV0 = 3'd0;
   localparam logic [2:0] TABLE_CONV1 = 3'd1;
