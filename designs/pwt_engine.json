@@ -70,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=directed",
+      "+test=reset_core +seed=4",
+      "+test=reset_link +seed=5",
+      "+test=regs +seed=6",
+      "+test=ring +ring_ns=10 +seed=7",
+      "+test=ring +ring_ns=1 +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

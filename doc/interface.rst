@@ -208,20 +208,26 @@ address name         access content
                             read: returns bits 63:32 of the word that the last TABLE_LO
                             read fetched. Either access then adds one to the word address
                             (wrapping at 255, the table unchanged)
-0x07    COUNT        RO     [15:0] SOURCEs completed, [31:16] CLOSEs completed (both wrap)
+0x07    COUNT        RO     [15:0] SOURCEs completed, [31:16] CLOSEs completed (both wrap).
+                            A SOURCE counts when its last pair finishes (a SOURCE with
+                            no work for the lane when it is parsed), a CLOSE when the
+                            last beat of its contribution leaves
 ======= ============ ====== =============================================================
 
 All registers reset to zero. A write to a read-only register is ignored and
 answered OK. An unused address gives ERROR. A TABLE_LO read or TABLE_HI
-write with a table select of 6 or 7 gives ERROR. A TABLE_LO read, a TABLE_HI
-write or a SHIFT write while the lane runs or is busy gives ERROR, sets
-STATUS bit 4 and changes nothing. TABLE_LO writes and TABLE_HI
+write with a table select of 6 or 7 gives ERROR without setting STATUS bit
+4. A TABLE_LO read, a TABLE_HI write or a SHIFT write while the lane runs or
+is busy gives ERROR and sets STATUS bit 4. An access that gives ERROR changes
+nothing else, not even the table address. TABLE_LO writes and TABLE_HI
 reads are always allowed.
 
-While CONTROL.run is 0 the lane starts no new pass or translation. Work that
-has started finishes. Messages are still taken into the lane's queues until
-they are full. Busy means that a pass or a translation is in progress or a
-result is waiting to be sent.
+While CONTROL.run is 0 the lane starts no new pass or pair of entries, so a
+SOURCE's translation can pause between pairs. Work that has started
+finishes. Messages are still taken into the lane's queues until they are
+full. Busy means that a pass or a pair is in progress (up to its last bank
+and staging write) or a result is waiting to be sent. Input empty means that
+the lane's input buffer is empty.
 
 Engine registers
 ----------------
@@ -230,12 +236,16 @@ Engine registers
 address name            access content
 ======= =============== ====== ===========================================================
 0x00    ENGINE_INFO     RO     [7:0] version (1), [11:8] lanes (6), [13:12] TRANSLATORS
-0x01    ENGINE_STATUS   W1C    [0] tag mismatch seen, [1] merge saturation seen
+0x01    ENGINE_STATUS   W1C    [0] tag mismatch seen, [1] saturation in the merge itself
+                               seen
 0x02    LINK            RO     [4:0] output credits, [8] le_tx_up, [9] le_rx_up
 0x03    RESULT_COUNT    RO     [15:0] results sent (wraps)
 ======= =============== ====== ===========================================================
 
-Other addresses give ERROR.
+A write to a read-only engine register is ignored and answered OK. Other
+addresses give ERROR. LINK[4:0] is the credit count after the beats that the
+merge has already taken, so it trails ``le_credit`` by a few cycles and reads
+16 on an idle link.
 
 Where requests meet
 -------------------

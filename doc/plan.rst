@@ -56,7 +56,8 @@ Messages
 The multipole stream carries 128-bit beats. The first beat of every message
 has ``mp_first`` set. Bits 1:0 of that beat give the type.
 
-SOURCE (type 1) has 3 to 15 beats.
+SOURCE (type 1) has 3 to 15 beats while every count is at most 32, and up
+to 27 beats otherwise.
 
 ============ ===================================================================
 beat         content
@@ -136,7 +137,8 @@ Merge
   The engine adds the six lanes' L[j] part by part and saturates the sum to
   16 bits. The header comes from lane +x. Tag mismatch is set when any lane's
   tag or slot differs from lane +x's. Saturation is set when any lane reports
-  saturation or the merge saturated a part of this result.
+  saturation. A saturation of the merge itself sets ENGINE_STATUS bit 1
+  instead, because the header leaves ahead of the sums.
 
 The 40-bit sums cannot overflow: a product part is at most 2^31 in magnitude
 and a sum has at most 64 products. The product of two full-scale values,
@@ -149,7 +151,8 @@ Accumulation order
 Because the sums saturate, the order of updates to one slot and term matters,
 and it is fixed as follows. A lane issues the entries of a SOURCE in list
 order, except that the entries whose slot was named by a CLOSE between the
-previous SOURCE and this one come last, still in list order. With two
+previous SOURCE in the stream (whatever its counts) and this one come last,
+still in list order. With two
 translators consecutive issued entries form a pair: positions 0 and 1, 2 and
 3, and so on, with a single entry left at the end of an odd list. Within a
 pair the entry at the odd position updates each term one cycle before the
@@ -169,8 +172,9 @@ result of zeros.
 
 Each lane keeps a sticky saturation flag per slot. It is set when an update
 of the slot saturates (q or the sum) and when the slot's pass saturates an
-operand or a result, and it is reported in bit 24 of the lane's result header
-and cleared by the pass. A saturation in the multipole pass sets only the
+operand or a result, and it is reported in bit 24 of the lane's result header.
+The pass takes the flag into its result and clears it when it begins its last
+row, because a later SOURCE's pairs may update the slot from then on. A saturation in the multipole pass sets only the
 lane's status register.
 
 Lane schedule
@@ -195,6 +199,9 @@ Source n uses staging half n mod 2, counting only the SOURCEs whose count for
 this lane is not zero. A SOURCE with a zero count for this lane causes no
 work in it.
 
+A lane keeps two SOURCE records (one per staging half), four pending CLOSEs
+and two result buffers. A SOURCE with work for the lane waits in the input
+buffer for a free record, and the parser stops while the CLOSE queue is full.
 The work follows these rules.
 
 1. Translation of source n starts once its multipole pass has produced term
@@ -203,12 +210,13 @@ The work follows these rules.
 2. The multipole pass of source n + 1 starts once the translators have made
    their last staging read of source n - 1 (which frees its half) and every
    exponential-to-local pass of a CLOSE ahead of source n is done.
-3. The exponential-to-local pass of a CLOSE starts once every entry of every
-   SOURCE ahead of it has been issued and the lane's output buffer has room
-   for the whole result. Passes run in CLOSE order. When both a pass and a
+3. The exponential-to-local pass of a CLOSE starts once the last pair of
+   every SOURCE ahead of it has made its 64 staging reads and the lane's
+   output buffer has room for the whole result. Passes run in CLOSE order. When both a pass and a
    multipole pass may start, the multipole pass goes first.
 4. A pair of entries that names a slot whose pass, for a CLOSE ahead of its
-   SOURCE, has not begun its last row waits.
+   SOURCE, has not begun its last row waits. It starts at the first phase 0
+   after the pass has issued row 7, term 0.
 
 The accumulator bank of term k is k mod 4, at word 16t + k/4 for slot t. A
 free-running phase counter p (cycle mod 4) keeps the three bank users apart:
@@ -235,10 +243,22 @@ engine runs one exponential-to-local pass (512 cycles) and one multipole pass
 1,024 cycles with two translators and every 2,048 with one.
 
 Entries for a slot closed just before their SOURCE issue last. The pass
-starts two cycles after the window's first pair and begins its last row 448
-cycles later, so up to 16 such entries (8 pairs, after 8 other pairs) cost
-nothing. With more of them the first such pair waits for the last row, which
-costs up to 64 cycles for that source. Two CLOSEs between two SOURCEs add one
+starts two cycles after the window's first pair and issues its last row about
+449 cycles later, so the first pair on the reopened slot cannot start before
+cycle 452 of the window. Pairs on other slots fill the window until then: up
+to 16 entries on the reopened slot (8 pairs, after 8 other pairs) cost
+nothing, and beyond that a source takes about 452 - 64p cycles longer, where
+p is the number of pairs ahead of the first reopened one. With two
+translators that gives these intervals.
+
+======================================= ====== ====== ====== ====== ======
+entries on the reopened slot            16     18     20     24     32
+cycles per source                       1,024  1,028  1,092  1,220  1,476
+======================================= ====== ====== ====== ====== ======
+
+With one translator up to 24 such entries cost nothing.
+
+Two CLOSEs between two SOURCEs add one
 pass (512 cycles) to that window.
 
 Registers
@@ -282,13 +302,15 @@ A core reset alone
   pipelines, all credit counters and the crossing's core half. Memories keep
   their contents, so tables need not be loaded again, but CONTROL and SHIFT
   must be written again. Messages and results in flight are lost. While the
-  core is in reset, ``mp_ready`` and ``le_tx_up`` are low, and the ring half
+  core is in reset, ``mp_ready`` and ``le_tx_up`` are low (from the third
+  ``clk`` edge after ``rst_n`` falls), and the ring half
   answers every request for this node with NOT_SERVED. A request that was
   being served when the core reset came gets exactly one NOT_SERVED reply; an
   interrupted write may or may not have taken effect.
 A ring reset alone
   clears the ring half, which drives no packet while in reset, so packets
-  that arrive during it are lost. A request being served gets no reply, and
+  that arrive during it, or within four ring cycles after ``ring_rst_n``
+  rises, are lost. A request being served gets no reply, and
   an interrupted write may or may not have taken effect. The core half ends
   the handshake and is ready for the next request when the ring reset ends.
   The engine's data path is not affected.

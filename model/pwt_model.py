@@ -450,10 +450,10 @@ class Engine:
                 merge_sat |= saturated
                 parts.append(int(value[0]))
             result.append(tuple(parts))
-        lane_sat = any(c[0] for c in contributions)
-        saturated = lane_sat or merge_sat
+        # the header leaves ahead of the sums, so it reports the lanes' flags only
+        saturated = any(c[0] for c in contributions)
         self.merge_sat_seen |= merge_sat
-        self.any_sat_seen |= saturated
+        self.any_sat_seen |= saturated or merge_sat
         self.results += 1
         return result_beats(tag, slot, saturated, False, result)
 

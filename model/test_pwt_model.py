@@ -150,7 +150,8 @@ class Results(unittest.TestCase):
         beats = pm.source_beats(3, [1] * 6, [(32767, 0)] + [(0, 0)] * 7, [entries] * 6)
         feed(engine, beats)
         out = feed(engine, [pm.close_beat(6, 3)])
-        self.assertEqual(out[0][1] >> 24 & 1, 1)
+        # the header leaves ahead of the sums, so only ENGINE_STATUS shows it
+        self.assertEqual(out[0][1] >> 24 & 1, 0)
         self.assertEqual(out[1][1] & 0xFFFF, 32767)
         self.assertTrue(engine.merge_sat_seen)
         self.assertEqual(engine.lanes[0].status, 0)

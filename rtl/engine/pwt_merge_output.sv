@@ -1,8 +1,8 @@
 // East edge of the merge tree. Each part of the running sum is saturated to
-// 16 bits here. The header reports the merge saturation of both data beats,
-// so a result is held until its second data beat arrives and then leaves as
-// three consecutive beats. While the link is down nothing is held or sent, and
-// a result cut by a link reset goes out without its lost beats.
+// 16 bits here, and every beat leaves in the cycle after it arrives from
+// column 2. A saturation of the merge itself is reported in ENGINE_STATUS,
+// because the header leaves ahead of the data beats. While the link is down
+// nothing is sent.
 module pwt_merge_output (
   input  logic             clk,
   input  logic             rst_n,
@@ -26,12 +26,6 @@ module pwt_merge_output (
 );
 
   localparam logic [1:0] HEADER = 2'd0;
-  localparam logic [1:0] DATA1 = 2'd1;
-  localparam logic [1:0] DATA2 = 2'd2;
-
-  localparam logic [1:0] SEND_IDLE = 2'd0;
-  localparam logic [1:0] SEND_DATA1 = 2'd1;
-  localparam logic [1:0] SEND_DATA2 = 2'd2;
 
   // saturation to 16 bits
   logic [7:0]   part_saturated;
@@ -50,80 +44,20 @@ module pwt_merge_output (
 
   // arrivals from column 2
   logic header_arrives;
-  logic data1_arrives;
-  logic data2_arrives;
+  logic data_arrives;
 
   assign header_arrives = link_up && merged_live && merged_position == HEADER;
-  assign data1_arrives = link_up && merged_live && merged_position == DATA1;
-  assign data2_arrives = link_up && merged_live && merged_position == DATA2;
+  assign data_arrives = link_up && merged_live && merged_position != HEADER;
 
-  // send sequence
-  logic [1:0] phase;
-  logic       header_held;
-  logic       data1_held;
-  logic       data1_saturated;
-  logic       start;
-  logic       result_sent;
-  logic       result_saturated;
-
-  assign start = phase == SEND_IDLE && data2_arrives;
-  assign result_sent = start && header_held;
-  assign result_saturated = merged_saturated || data1_saturated || merge_saturated;
-
+  // beat valid and first flag
   always_ff @(posedge clk) begin
     if (!rst_n || !link_up) begin
-      phase <= SEND_IDLE;
-      header_held <= 1'b0;
-      data1_held <= 1'b0;
       le_valid <= 1'b0;
       le_first <= 1'b0;
     end else begin
-      case (phase)
-        SEND_IDLE: begin
-          le_valid <= result_sent;
-          le_first <= result_sent;
-          if (data2_arrives) begin
-            phase <= SEND_DATA1;
-            header_held <= 1'b0;
-          end
-        end
-        SEND_DATA1: begin
-          le_valid <= data1_held;
-          le_first <= 1'b0;
-          data1_held <= 1'b0;
-          phase <= SEND_DATA2;
-        end
-        default: begin
-          le_valid <= 1'b1;
-          phase <= SEND_IDLE;
-        end
-      endcase
-      if (header_arrives) begin
-        header_held <= 1'b1;
-      end
-      if (data1_arrives) begin
-        data1_held <= 1'b1;
-      end
+      le_valid <= header_arrives || data_arrives;
+      le_first <= header_arrives;
     end
-  end
-
-  // The second data beat stays in column 2 for one more cycle, because the
-  // next result's header carries no sum, so it is copied into the hold
-  // register while the first data beat leaves.
-  logic         hold_clock;
-  logic [127:0] hold_beat;
-
-  pwt_clock_gate u_hold_gate (
-    .clk,
-    .enable(data1_arrives || phase == SEND_DATA1),
-    .test_enable(scan_en),
-    .reset_open(!rst_n),
-    .gclk(hold_clock)
-  );
-
-  always_ff @(posedge hold_clock) begin
-    hold_beat <= saturated_beat;
-    data1_saturated <= merge_saturated;
   end
 
   // output data
@@ -131,17 +65,17 @@ module pwt_merge_output (
 
   pwt_clock_gate u_data_gate (
     .clk,
-    .enable(start || phase != SEND_IDLE),
+    .enable(header_arrives || data_arrives),
     .test_enable(scan_en),
     .reset_open(!rst_n),
     .gclk(data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    if (phase == SEND_IDLE) begin
-      le_data <= {102'd0, merged_mismatch, result_saturated, 5'd0, merged_tag_slot};
+    if (header_arrives) begin
+      le_data <= {102'd0, merged_mismatch, merged_saturated, 5'd0, merged_tag_slot};
     end else begin
-      le_data <= hold_beat;
+      le_data <= saturated_beat;
     end
   end
 
@@ -151,17 +85,11 @@ module pwt_merge_output (
       engine_status <= '0;
       result_count <= '0;
     end else begin
-      engine_status[0] <= (engine_status[0] && !status_clear[0]) || (result_sent && merged_mismatch);
-      engine_status[1] <= (engine_status[1] && !status_clear[1]) || (result_sent && (data1_saturated || merge_saturated));
-      if (le_valid && le_first) begin
+      engine_status[0] <= (engine_status[0] && !status_clear[0]) || (header_arrives && merged_mismatch);
+      engine_status[1] <= (engine_status[1] && !status_clear[1]) || (data_arrives && merge_saturated);
+      if (header_arrives) begin
         result_count <= result_count + 16'd1;
       end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!data2_arrives || phase == SEND_IDLE);
     end
   end
 

@@ -1,0 +1,34 @@
+include = "signoff/pwt_lane.limits.toml"
+design = "designs/pwt_lane.json"
+
+[files]
+synth = "build/pwt_lane/synth.v"
+def = "build/pwt_lane/final.def"
+gds = "build/pwt_lane/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pwt_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pwt_lane.shift.sdc"]
+
+# Behavioral models of the memories; the kit's are wrong or missing
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/macros/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/macros/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched by the layout flow"
