@@ -1,0 +1,15 @@
+# On-chip variation, shared by every level and mode
+
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# The memories have a typical view only, so they get twice the derate of the standard cells
+foreach macro {fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64} {
+  set cells [get_lib_cells -quiet */$macro]
+  if {[llength $cells]} {
+    set_timing_derate -early -cell_delay 0.90 $cells
+    set_timing_derate -late -cell_delay 1.10 $cells
+  }
+}

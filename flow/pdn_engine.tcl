@@ -1,0 +1,34 @@
+# Engine grid: M1 and M2 rails, M5 and M6 straps for the engine's own cells, and an M7 to M9 mesh
+# that reaches each lane's M6 supply pins
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+set core_y [lindex $core_area 1]
+set m6_width 0.288
+set m6_offset [expr {fmod($m6_vdd_centre - $m6_width / 2 - $core_y + 10 * $m6_period, $m6_period)}]
+set m6_spacing [expr {fmod($m6_vss_centre - $m6_vdd_centre + $m6_period, $m6_period) - $m6_width}]
+
+define_pdn_grid -name engine -pins M9
+add_pdn_stripe -grid engine -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid engine -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_period -offset $m6_offset
+add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid engine -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid engine -layer M9 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0
+add_pdn_connect -grid engine -layers {M1 M2}
+add_pdn_connect -grid engine -layers {M2 M5}
+add_pdn_connect -grid engine -layers {M5 M6}
+# Vias above M6 at the kit's spacing, which pdngen's default arrays break
+add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid engine -layers {M7 M8}
+add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# Lanes: their M6 straps are their supply pins, reached from the M7 straps above
+define_pdn_grid -name lanes -macro -cells pwt_lane -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+
+pdngen
