@@ -85,7 +85,8 @@ The engine keeps its place in the result stream across a receiver reset, so
 after it the receiver sees the rest of the cut result (which it drops) and
 then whole results.
 
-The engine sends a beat only with a credit in hand. In this revision the
+Between beats ``le_valid`` and ``le_first`` are low and ``le_data`` holds
+the last beat sent. The engine sends a beat only with a credit in hand. In this revision the
 merge tree takes a beat from the lanes while one or more credits remain,
 counting the beats already on their way east.
 
@@ -176,7 +177,7 @@ takes from the buffer. The engine never sends a beat without a credit.
 
 A contribution is three beats with the format of a result, except that the
 header has only the tag, the slot and bit 24 (saturation), and has no first
-flag. The engine's buffer for each lane holds 4 beats. Its counter for the
+flag. ``lc_data`` is zero while ``lc_valid`` is low. The engine's buffer for each lane holds 4 beats. Its counter for the
 lane starts at zero, and it returns the 4 initial credits only after it has
 received that lane's first ``bc_credit`` after reset, which shows that the
 lane's own reset has ended. A lane sends a beat only with a credit in hand.

@@ -32,3 +32,22 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+# Lane port budgets, derived from the spine's flop-to-flop paths in the
+# floorplan document: every lane input is registered inside its pin and every
+# output leaves from a register.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.025, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.025, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10

@@ -8,7 +8,7 @@ module pwt_clock_gate (
 );
 
   // open while the domain is in reset, so gated flops take their reset
-  ICGx1_ASAP7_75t_R u_icg (
+  ICGx1_ASAP7_75t_L u_icg (
     .ENA(enable || reset_open),
     .SE(test_enable),
     .CLK(clk),

@@ -191,9 +191,14 @@ module pwt_lane_regs
     end
   end
 
+  // Selects 6 and 7 are refused before any read, so they index zeros.
+  logic [7:0][63:0] table_words;
+
+  assign table_words = {128'd0, table_rdata};
+
   always_ff @(posedge clk) begin
     if (table_read) begin
-      cfg_rdata <= table_rdata[table_select][31:0];
+      cfg_rdata <= table_words[table_select][31:0];
     end else if (accepted && !write && !table_op) begin
       cfg_rdata <= read_value;
     end else begin
@@ -203,7 +208,7 @@ module pwt_lane_regs
 
   always_ff @(posedge clk) begin
     if (table_read) begin
-      table_high <= table_rdata[table_select][63:32];
+      table_high <= table_words[table_select][63:32];
     end
   end
 

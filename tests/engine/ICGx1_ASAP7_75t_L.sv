@@ -1,5 +1,5 @@
 // Behavioral model of the kit's integrated clock gate, for simulation only
-module ICGx1_ASAP7_75t_R (
+module ICGx1_ASAP7_75t_L (
   output logic GCLK,
   input  logic ENA,
   input  logic SE,

@@ -4,7 +4,7 @@ rtl/common/pwt_fifo.sv
 rtl/common/pwt_sync.sv
 rtl/common/pwt_reset_sync.sv
 rtl/common/pwt_clock_gate.sv
-tests/engine/ICGx1_ASAP7_75t_R.sv
+tests/engine/ICGx1_ASAP7_75t_L.sv
 tests/engine/lane_standin.sv
 rtl/engine/pwt_engine_reset.sv
 rtl/engine/pwt_broadcast.sv
