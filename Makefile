@@ -13,7 +13,7 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth floorplan place pictures ci-flow check-floorplan check-floorplan-bad pwt_lane.congestion \
   pwt_lane.pictures pwt_engine.congestion pwt_engine.pictures pwt_engine.power_sources \
-  pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
+  pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.cts pwt_lane.hold pwt_lane.groute pwt_lane.route pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
   pwt_engine.place
 
 STAMP = python3 flow/stamp.py
@@ -86,6 +86,54 @@ $(LANE)/place.def: $(LANE)/place.stamp
 	  SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
 	  RESULT_ODB=$(LANE)/place.odb RESULT_DEF=$@ REPORTS=$(LANE) \
 	  $(PNR) flow/detail_place.tcl > $(LANE)/place.log 2>&1
+
+pwt_lane.cts: $(LANE)/cts.def
+pwt_lane.hold: $(LANE)/hold.def
+
+$(LANE)/cts.stamp: $(LANE)/place.def FORCE
+	@$(STAMP) $@ $< flow/clock_tree.tcl flow/read_design.tcl $(LANE_SDC) constraints/ocv.sdc \
+	  --text "$(LANE_CLOCK_SETTINGS) $(LAYOUT_DONT_USE) $(LANE_SIGNAL_LAYERS) $(LANE_CLOCK_LAYERS)"
+$(LANE)/cts.def: $(LANE)/cts.stamp
+	@echo "clock tree of pwt_lane"
+	@$(layout_env) SDC=$(LANE_SDC) PLACE_ODB=$(LANE)/place.odb DONT_USE="$(LAYOUT_DONT_USE)" \
+	  SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) CLOCK_BUFFERS="$(LANE_CLOCK_BUFFERS)" \
+	  CLOCK_ROOT_BUFFER=$(LANE_CLOCK_ROOT_BUFFER) CLOCK_CLUSTER_SIZE=$(LANE_CLOCK_CLUSTER_SIZE) \
+	  CLOCK_MAX_SKEW=$(LANE_CLOCK_MAX_SKEW) SETUP_MARGIN=$(LANE_SETUP_MARGIN) \
+	  RESULT_ODB=$(LANE)/cts.odb RESULT_DEF=$@ REPORTS=$(LANE) \
+	  $(PNR) flow/clock_tree.tcl > $(LANE)/cts.log 2>&1
+
+$(LANE)/hold.stamp: $(LANE)/cts.def FORCE
+	@$(STAMP) $@ $< flow/hold.tcl flow/read_design.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/ocv.sdc \
+	  --text "$(LANE_HOLD_SETTINGS) $(LAYOUT_DONT_USE) $(LANE_SIGNAL_LAYERS) $(LANE_CLOCK_LAYERS)"
+$(LANE)/hold.def: $(LANE)/hold.stamp
+	@echo "hold repair of pwt_lane"
+	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" CTS_ODB=$(LANE)/cts.odb DONT_USE="$(LAYOUT_DONT_USE)" \
+	  MODE_SDCS="$(LANE_SHIFT_SDC) $(LANE_SDC)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+	  HOLD_MARGIN=$(LANE_HOLD_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN) \
+	  RESULT_ODB=$(LANE)/hold.odb RESULT_DEF=$@ REPORTS=$(LANE) \
+	  $(PNR) flow/hold.tcl > $(LANE)/hold.log 2>&1
+
+pwt_lane.groute: $(LANE)/groute.def
+pwt_lane.route: $(LANE)/route.def
+
+$(LANE)/groute.stamp: $(LANE)/hold.def FORCE
+	@$(STAMP) $@ $< flow/global_route.tcl flow/read_design.tcl $(LANE_SDC) constraints/ocv.sdc --text "$(LANE_ROUTE_SETTINGS)"
+$(LANE)/groute.def: $(LANE)/groute.stamp
+	@echo "global route of pwt_lane"
+	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" SDC=$(LANE_SDC) HOLD_ODB=$(LANE)/hold.odb \
+	  DONT_USE="$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(LANE_ROUTE_SLACK_FLOOR) \
+	  RESULT_ODB=$(LANE)/groute.odb RESULT_DEF=$@ REPORTS=$(LANE) \
+	  $(PNR) flow/global_route.tcl > $(LANE)/groute.log 2>&1
+
+$(LANE)/route.stamp: $(LANE)/groute.def FORCE
+	@$(STAMP) $@ $< flow/detail_route.tcl --text "$(LANE_ROUTE_SETTINGS)"
+$(LANE)/route.def: $(LANE)/route.stamp
+	@echo "detailed route of pwt_lane"
+	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" SDC=$(LANE_SDC) GROUTE_ODB=$(LANE)/groute.odb \
+	  DONT_USE="$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) RESULT_ODB=$(LANE)/route.odb RESULT_DEF=$@ REPORTS=$(LANE) \
+	  $(PNR) flow/detail_route.tcl > $(LANE)/route.log 2>&1
 
 # Congestion estimate and picture of the placed lane
 pwt_lane.congestion: $(LANE)/place.def
@@ -216,8 +264,6 @@ check-floorplan-bad:
 	@echo "check_floorplan finds every fault of tests/cases/lane_floorplan_bad.def"
 
 # ---------------------------------------------------------------- bench, model and sign-off
-#
-# Targets of the testbench, the reference model and the sign-off runs go here.
-# Sign-off's early check reads $(LANE)/global_legal.def (after ci-flow) or $(LANE)/place.def,
-# and $(ENGINE)/synth.v.
+
+include checks.mk
 

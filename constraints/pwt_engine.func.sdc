@@ -39,7 +39,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Test, south edge
 # The tester drives and reads the chains only in shift mode, where they have their budget.
-# Here the chain pins get the whole period, so that the lanes' chain ends need no repair for it.
+# Here the chain pins get half the period, the lane ports' budget, so that the lanes' chain ends need little repair for it.
 # Bit 28 is the ring node's chain and belongs to ring_clk.
 set core_scan_in {}
 set core_scan_out {}
@@ -47,10 +47,15 @@ for {set bit 0} {$bit < 28} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
-set_input_delay {*}$core 0 [get_ports [concat scan_en test_mode $core_scan_in]]
-set_output_delay {*}$core 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring 0 [get_ports {scan_in[28]}]
-set_output_delay {*}$ring 0 [get_ports {scan_out[28]}]
+set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
+set_input_delay {*}$core -max 450 [get_ports $core_scan_in]
+set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
+set_input_delay {*}$ring -max 450 [get_ports {scan_in[28]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[28]}]
+set_output_delay {*}$ring -max 450 [get_ports {scan_out[28]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[28]}]
 
 # Resets
 # Both resets are asserted asynchronously and reach only their synchronizers in this mode,
