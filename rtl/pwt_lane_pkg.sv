@@ -1,7 +1,7 @@
 package pwt_lane_pkg;
 
   // translators per lane, 1 or 2
-  parameter int TRANSLATORS = 2;
+  parameter int TRANSLATORS = 1;
 
   // message types, header bits [1:0]
   localparam logic [1:0] MSG_SOURCE = 2'd1;
