@@ -180,9 +180,13 @@ lane's status register.
 Lane schedule
 -------------
 
-One lane contains one conversion engine (a pipelined complex MAC), two
-translators (``TRANSLATORS`` = 2; one is allowed), a scatter crossbar into
-four accumulator banks and the interaction-list sequencer. The sequencer
+One lane contains one conversion engine (a pipelined complex MAC), one or
+two translators, a scatter crossbar into four accumulator banks and the
+interaction-list sequencer. ``TRANSLATORS`` is 1 in this revision, because
+one translator brings the lane's count after the clock tree and hold repair
+nearest the planned 28,000 cells (28,682 against 33,524 with two, run
+``lane-05``). The schedule below is written for two translators, and with one
+the translator 1 slot of each pair is simply absent. The sequencer
 runs three kinds of work.
 
 ==================== ============= ============================================
@@ -237,10 +241,11 @@ Throughput
 ~~~~~~~~~~
 
 In the sustained case (a full list in every direction and one CLOSE per
-SOURCE) the translators are busy 1,024 cycles per source, and the conversion
+SOURCE) two translators are busy 1,024 cycles per source, and the conversion
 engine runs one exponential-to-local pass (512 cycles) and one multipole pass
 (512 cycles) in the same 1,024 cycles. The lane retires one source box every
-1,024 cycles with two translators and every 2,048 with one.
+1,024 cycles with two translators and every 2,048 with one, where the
+conversion engine is idle half the time.
 
 Entries for a slot closed just before their SOURCE issue last. The pass
 starts two cycles after the window's first pair and issues its last row about
