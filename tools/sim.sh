@@ -6,5 +6,6 @@ files=$1
 top=$2
 shift 2
 
-# Specify blocks stay off: the kit's timing checks have zero limits and would turn every flop to x
-exec poppy sim -f "$files" --top "$top" --seed "${SIM_SEED:-1}" --threads "${SIM_THREADS:-4}" --build-threads "${SIM_THREADS:-4}" -nospecify "$@"
+# Specify blocks stay off: the kit's timing checks have zero limits and would turn every flop to x.
+# One thread: on the engine with its lanes, four threads ran many times slower than one
+exec poppy sim -f "$files" --top "$top" --seed "${SIM_SEED:-1}" --threads 1 --build-threads 1 -nospecify "$@"
