@@ -28,5 +28,90 @@ ci-early: ci-flow $(ENGINE)/synth.v
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 
 # everything that continuous integration runs; the three groups run side by side
-ci: model check-floorplan-bad
+ci: model check-floorplan-bad check-bad
 	@$(MAKE) --no-print-directory -j 3 ci-signoff-engine ci-signoff-lane ci-early
+# ---------------------------------------------------------------- project checks
+
+include tools/checks.mk
+
+.PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-bad
+
+CHECKS := build/checks
+
+# Sign-off's netlists and parasitics of each level, or before routing the placed ones (CHECK_STAGE=placed)
+CHECK_STAGE ?= final
+ifeq ($(CHECK_STAGE),final)
+CHECK_LANE_NETLIST := build/signoff/pwt_lane/layout/final.v
+CHECK_ENGINE_NETLIST := build/signoff/pwt_engine/layout/final.v
+CHECK_LANE_SPEF := build/signoff/pwt_lane/parasitics/{corner}.spef
+CHECK_ENGINE_SPEF := build/signoff/pwt_engine/parasitics/{corner}.spef
+CHECK_LANE_DEF := build/signoff/pwt_lane/layout/final.def
+CHECK_ENGINE_DEF := build/signoff/pwt_engine/layout/final.def
+else
+CHECK_LANE_NETLIST := $(CHECKS)/pwt_lane/place.v
+CHECK_ENGINE_NETLIST := $(CHECKS)/pwt_engine/place.v
+CHECK_LANE_SPEF := $(CHECKS)/pwt_lane/place.spef
+CHECK_ENGINE_SPEF := $(CHECKS)/pwt_engine/place.spef
+CHECK_LANE_DEF := $(LANE)/place.def
+CHECK_ENGINE_DEF := $(ENGINE)/place.def
+endif
+flat_inputs = --top-netlist $(CHECK_ENGINE_NETLIST) --block-netlist $(CHECK_LANE_NETLIST) \
+  --top-spef $(CHECK_ENGINE_SPEF) --block-spef $(CHECK_LANE_SPEF) --stage $(CHECK_STAGE) \
+  --slow-libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" --fast-libs "$(FAST_CELL_LIBS) $(MEMORY_LIBS)"
+
+checks: check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6
+
+check-placed:
+	@mkdir -p $(CHECKS)/pwt_lane $(CHECKS)/pwt_engine
+	@$(layout_env) $(check_tools) ESTIMATE_ODB=$(LANE)/place.odb ESTIMATE_SPEF=$(CHECKS)/pwt_lane/place.spef \
+	  ESTIMATE_NETLIST=$(CHECKS)/pwt_lane/place.v $(CHECK_PNR) scripts/estimate_parasitics.tcl > $(CHECKS)/pwt_lane/estimate.log 2>&1
+	@$(engine_layout_env) $(check_tools) ESTIMATE_ODB=$(ENGINE)/place.odb ESTIMATE_SPEF=$(CHECKS)/pwt_engine/place.spef \
+	  ESTIMATE_NETLIST=$(CHECKS)/pwt_engine/place.v $(CHECK_PNR) scripts/estimate_parasitics.tcl > $(CHECKS)/pwt_engine/estimate.log 2>&1
+
+check-scan:
+	@$(check_tools) python3 scripts/scan_shift.py --netlist $(CHECK_LANE_NETLIST) --out $(CHECKS)/scan_pwt_lane
+	@$(check_tools) python3 scripts/scan_shift.py --netlist $(CHECK_ENGINE_NETLIST) --netlist $(CHECK_LANE_NETLIST) \
+	  --out $(CHECKS)/scan_pwt_engine --timeout 14400
+
+check-reset:
+	@$(check_tools) python3 scripts/reset_xcheck.py --netlist $(CHECK_ENGINE_NETLIST) --netlist $(CHECK_LANE_NETLIST) \
+	  --out $(CHECKS)/reset_xcheck
+
+check-flat-timing:
+	@$(check_tools) python3 scripts/flat_timing.py timing $(flat_inputs) --out $(CHECKS)/flat_timing
+
+check-clocks:
+	@$(check_tools) python3 scripts/flat_timing.py clocks $(flat_inputs) --out $(CHECKS)/clocks
+
+check-cell-mix:
+	@python3 scripts/cell_mix.py --lane-def $(CHECK_LANE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
+	  --lane-floorplan $(LANE)/floorplan.def --lane-lef $(LANE)/views/pwt_lane.lef
+
+check-m6:
+	@python3 scripts/m6_reservation.py --lane-def $(CHECK_LANE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
+	  --lane-lef $(LANE)/views/pwt_lane.lef
+
+# Every check must fail on its small faulty input, and for the reason planted there
+bad_libs = $(foreach part,INVBUF_LVT INVBUF_RVT,$(LIB_DIR)/asap7sc7p5t_$(part)_$(1)_nldm_220122.lib.gz) \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
+bad_flat = --top-netlist tests/cases/bad_flat/pwt_engine.v --block-netlist tests/cases/bad_flat/pwt_lane.v \
+  --top-spef tests/cases/bad_flat/pwt_engine.spef --block-spef tests/cases/bad_flat/pwt_lane.spef \
+  --slow-libs "$(call bad_libs,SS)" --fast-libs "$(call bad_libs,FF)"
+check-bad:
+	@mkdir -p $(CHECKS)
+	@! $(check_tools) python3 scripts/scan_shift.py --netlist tests/cases/bad_scan/chains.v \
+	  --out $(CHECKS)/bad_scan > $(CHECKS)/bad_scan.txt
+	@grep -q "FAIL chain 1: scan_out\[1\] wrong" $(CHECKS)/bad_scan.txt || { echo "scan_shift missed its fault"; exit 1; }
+	@! $(check_tools) python3 scripts/reset_xcheck.py --netlist tests/cases/bad_reset/pwt_engine.v \
+	  --netlist tests/cases/bad_reset/pwt_lane.v --out $(CHECKS)/bad_reset > $(CHECKS)/bad_reset.txt
+	@grep -q "FAIL le_valid unknown" $(CHECKS)/bad_reset.txt || { echo "reset_xcheck missed its fault"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py timing $(bad_flat) --out $(CHECKS)/bad_flat > $(CHECKS)/bad_flat.txt
+	@grep -q "FAIL func_slow: setup slack" $(CHECKS)/bad_flat.txt || { echo "flat timing missed its fault"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py clocks $(bad_flat) --out $(CHECKS)/bad_clocks > $(CHECKS)/bad_clocks.txt
+	@grep -q "FAIL lane_slow: registers clocked straight from a clock port" $(CHECKS)/bad_clocks.txt \
+	  || { echo "the clock check missed its fault"; exit 1; }
+	@! python3 scripts/cell_mix.py --lane-def tests/cases/bad_cell_mix/pwt_lane.def > $(CHECKS)/bad_cell_mix.txt
+	@grep -q "FAIL pwt_lane: SLVT is 75.0% of cells" $(CHECKS)/bad_cell_mix.txt || { echo "cell_mix missed its fault"; exit 1; }
+	@! python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def > $(CHECKS)/bad_m6.txt
+	@grep -q "FAIL pwt_lane: wire of crossing" $(CHECKS)/bad_m6.txt || { echo "m6_reservation missed its fault"; exit 1; }
+	@echo "check-bad: every check fails on its faulty input"

@@ -12,7 +12,10 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 
 # Drive and load at the engine's edge
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Timing views are written without the driver, so that the level above does not count it twice.
+if {![info exists ::env(ENGINE_VIEW)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
@@ -39,7 +42,7 @@ set_output_delay {*}$ring -min 0 [get_ports {ring_out_valid ring_out_data[*]}]
 
 # Test, south edge
 # The tester drives and reads the chains only in shift mode, where they have their budget.
-# Here the chain pins get half the period, the lane ports' budget, so that the lanes' chain ends need little repair for it.
+# Here the chain pins get a token 100 ps, because a chain end leaves a lane and crosses the engine to the south edge.
 # Bit 28 is the ring node's chain and belongs to ring_clk.
 set core_scan_in {}
 set core_scan_out {}
@@ -48,13 +51,13 @@ for {set bit 0} {$bit < 28} {incr bit} {
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set_input_delay {*}$core 0 [get_ports {scan_en test_mode}]
-set_input_delay {*}$core -max 450 [get_ports $core_scan_in]
+set_input_delay {*}$core -max 100 [get_ports $core_scan_in]
 set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
-set_output_delay {*}$core -max 450 [get_ports $core_scan_out]
+set_output_delay {*}$core -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring -max 450 [get_ports {scan_in[28]}]
+set_input_delay {*}$ring -max 100 [get_ports {scan_in[28]}]
 set_input_delay {*}$ring -min 0 [get_ports {scan_in[28]}]
-set_output_delay {*}$ring -max 450 [get_ports {scan_out[28]}]
+set_output_delay {*}$ring -max 100 [get_ports {scan_out[28]}]
 set_output_delay {*}$ring -min 0 [get_ports {scan_out[28]}]
 
 # Resets

@@ -27,7 +27,8 @@ foreach {instance spef} $::env(FLAT_BLOCKS) {
   lappend blocks $instance
 }
 
-# Figures for the driver, one per line
+# Figures for the driver, one per line, and reports beside them
+set report_dir $::env(FLAT_REPORTS)
 set result [open $::env(FLAT_RESULT) w]
 proc figure {name value} {
   puts $::result "flat_timing $name $value"
@@ -44,22 +45,33 @@ proc number {text} {
 with_output_to_variable annotation {
   report_parasitic_annotation -report_unannotated
 }
+if {![regexp {^\s*Found \d+ unannotated drivers} $annotation]} {
+  error "flat_timing: cannot read the annotation report"
+}
 set unannotated {}
 foreach line [lrange [split $annotation "\n"] 1 end] {
   set name [string trim $line]
-  if {$name eq "" || ![llength [set pin [get_pins -quiet $name]]]} {
+  if {$name eq "" || [string match "Found *" $name]} {
     continue
   }
-  if {[string match TIE* [get_property [get_property $pin instance] ref_name]]} {
+  set pins [get_pins -quiet $name]
+  if {[llength $pins] && [string match TIE* [get_property [get_property $pins instance] ref_name]]} {
     continue
   }
-  set net [get_nets -quiet -of_objects $pin]
-  if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]] > 1} {
+  set object [expr {[llength $pins] ? $pins : [get_ports -quiet $name]}]
+  if {![llength $object]} {
+    error "flat_timing: no pin or port $name"
+  }
+  set net [get_nets -quiet -of_objects $object]
+  if {![llength $net]} {
+    continue
+  }
+  set ends [expr {[llength [get_pins -quiet -of_objects $net]] + [llength [get_ports -quiet -of_objects $net]]}]
+  if {$ends > 1} {
     lappend unannotated $name
   }
 }
 figure unannotated [llength $unannotated]
-set report_dir $::env(FLAT_REPORTS)
 set handle [open $report_dir/unannotated.txt w]
 puts $handle [join $unannotated "\n"]
 close $handle
@@ -67,9 +79,16 @@ close $handle
 with_output_to_variable unconstrained {
   check_setup -unconstrained_endpoints -verbose
 }
+# The text may hold the timer's own warnings too, so only a mention of endpoints without a count is an error
 set count 0
-regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> count
+if {![regexp {There (?:are|is) (\d+) unconstrained endpoint} $unconstrained -> count]
+    && [string match -nocase "*unconstrained*" $unconstrained]} {
+  error "flat_timing: cannot read the unconstrained endpoints"
+}
 figure unconstrained $count
+set handle [open $report_dir/unconstrained.txt w]
+puts $handle $unconstrained
+close $handle
 
 # Slack of every check, then of the paths that cross a block's pins
 foreach {side option} {setup -max hold -min} {
@@ -92,7 +111,7 @@ if {[llength $blocks]} {
     }
   }
   foreach {side delay} {setup max hold min} {
-    set ends [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1]
+    set ends [find_timing_paths -through $boundary -path_delay $delay -group_path_count 1 -sort_by_slack]
     if {[llength $ends]} {
       figure ${side}_boundary [get_property [lindex $ends 0] slack]
     } else {

@@ -10,6 +10,7 @@ import subprocess
 KIT_MODELS = "platforms/asap7/verilog/stdcell"
 MEMORY_MODELS = "rtl/macros/*.v"
 SEQUENTIAL = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
 CONSTANTS = {"0": "1'b0", "1": "1'b1"}
 
 TOKEN = re.compile(r"""
@@ -281,14 +282,14 @@ def cell_wrappers(masters, files, path):
         if not flavor:
             continue
         base = f"{flavor.group(1)}_ASAP7_75t_R"
+        if master.startswith(PHYSICAL):
+            lines += [f"module {master};", "endmodule", ""]
+            continue
         if flavor.group(2) == "R":
-            if base not in ports and not master.startswith(("TAPCELL", "FILLER", "DECAP")):
+            if base not in ports:
                 missing.append(master)
             if SEQUENTIAL.match(master):
                 missing.append(f"{master} (an RVT flop, which would miss the output delay)")
-            continue
-        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
-            lines += [f"module {master};", "endmodule", ""]
             continue
         if base not in ports:
             missing.append(master)

@@ -25,9 +25,14 @@ def main():
     os.makedirs(args.out, exist_ok=True)
 
     models = kit_models()
+    wrappers = os.path.join(args.out, "cells.v")
     if args.rtl:
         design = json.load(open("designs/pwt_engine.json"))["files"]
-        files = models + design
+        cells = set()
+        for path in design:
+            cells.update(re.findall(r"\b\w+_ASAP7_75t_S?L\b", open(path).read()))
+        cell_wrappers(cells, models, wrappers)
+        files = models + [wrappers] + design
     else:
         modules = {}
         for path in args.netlist:
@@ -37,7 +42,6 @@ def main():
         for name in ("pwt_engine", "pwt_lane"):
             if name not in modules:
                 raise NetlistError(f"no module {name} in the netlists")
-        wrappers = os.path.join(args.out, "cells.v")
         cell_wrappers(masters(modules), models, wrappers)
         files = models + [wrappers] + list(reversed(args.netlist))
     files += sorted(glob.glob(MEMORY_MODELS)) + [BENCH]
@@ -47,16 +51,16 @@ def main():
 
     log = os.path.join(args.out, "sim.log")
     status, output = run_simulator(files, TOP, args.out, log, args.timeout)
-    unknown = re.findall(r"^XCHECK unknown .*$", output, re.M)
-    summary = re.search(r"^reset_xcheck: (\d+) core edges, (\d+) ring edges, (\d+) unknown.*$", output, re.M)
+    unknown = re.findall(r"^XCHECK (.*)$", output, re.M)
+    summary = re.search(r"^reset_xcheck: (\d+) core edges, (\d+) ring edges, unknown outputs (\d+).*$", output, re.M)
 
-    failures = [line.replace("XCHECK ", "") for line in unknown]
+    failures = list(unknown)
     if not summary:
         failures.append(f"the simulation ended with {status} before its summary, see {log}")
     elif status != 0 and not unknown:
         failures.append(f"the simulation ended with {status}, see {log}")
-    elif int(summary.group(3)) > len(unknown):
-        failures.append(f"{int(summary.group(3)) - len(unknown)} more unknown values")
+    elif int(summary.group(3)) != len(unknown):
+        failures.append(f"unknown outputs {summary.group(3)}, of which {len(unknown)} named")
     for failure in failures:
         print(f"FAIL {failure}")
     what = "RTL" if args.rtl else " ".join(args.netlist)

@@ -8,13 +8,15 @@ import random
 import re
 import sys
 
-from gate_sim import MEMORY_MODELS, NetlistError, cell_wrappers, kit_models, kit_ports, masters, read_netlist, run_simulator
+from gate_sim import (MEMORY_MODELS, NetlistError, cell_wrappers, kit_models, kit_ports, masters, read_netlist,
+                      run_simulator)
 
 LANES = ["u_lane_xpos", "u_lane_xneg", "u_lane_ypos", "u_lane_yneg", "u_lane_zpos", "u_lane_zneg"]
 LANE_CHAINS = 4
 CLOCKS = {"clk", "ring_clk"}
 HELD_HIGH = {"scan_en", "test_mode", "rst_n", "ring_rst_n"}
 MARGIN = 64
+PULSE_GAP = 24
 
 
 class ChainError(Exception):
@@ -25,10 +27,11 @@ class Connectivity:
     """Loads of every net of one module, with assigned nets merged."""
 
     def __init__(self, module, modules, directions):
-        self.module = module
         self.parent = {}
         for target, source in module.assigns:
-            self.parent[self.root(target)] = self.root(source)
+            target, source = self.root(target), self.root(source)
+            if target != source:
+                self.parent[target] = source
         self.loads = {}
         self.outputs = {}
         self.pin_nets = {}
@@ -182,12 +185,12 @@ def lane_order_faults(top, chains):
     for index, chain in chains.items():
         if chain is None:
             continue
-        passed = [(block, pin) for block, pin, _ in chain["blocks"]]
-        lane = index // LANE_CHAINS
-        wanted = [(LANES[lane], f"scan_in[{index % LANE_CHAINS}]")] if lane < len(LANES) else []
-        if passed != wanted:
-            seen = ", ".join(f"{block}.{pin}" for block, pin in passed) or "no lane"
-            faults.append(f"chain {index} runs through {seen}, not " + (f"{wanted[0][0]}.{wanted[0][1]}" if wanted else "no lane"))
+        lane, bit = divmod(index, LANE_CHAINS)
+        wanted = [(LANES[lane], f"scan_in[{bit}]", f"scan_out[{bit}]")] if lane < len(LANES) else []
+        if chain["blocks"] != wanted:
+            seen = ", ".join(f"{block}.{entry} to {end}" for block, entry, end in chain["blocks"]) or "no lane"
+            expected = ", ".join(f"{block}.{entry} to {end}" for block, entry, end in wanted) or "no lane"
+            faults.append(f"chain {index} runs through {seen}, not {expected}")
     return faults
 
 
@@ -230,11 +233,12 @@ module scan_shift_tb;
       scan_in = stimulus[cycle];
       #4;
       $fwrite(response, "%b\\n", scan_out);
+      if (cycle % 256 == 0) $display("scan_shift cycle %0d", cycle);
       #1 clock = 1'b1;
       #5 clock = 1'b0;
     end
     $fclose(response);
-    $display("scan_shift: %0d cycles done", {cycles});
+    $display("scan_shift done, %0d cycles", {cycles});
     $finish;
   end
 
@@ -244,6 +248,14 @@ endmodule
     with open(path, "w") as out:
         out.write(text)
     return path
+
+
+def pulses(generator, cycles):
+    """Zeros with a burst of one to four ones starting, on average, every PULSE_GAP cycles."""
+    bits = []
+    while len(bits) < cycles:
+        bits += ["0"] * generator.randint(1, 2 * PULSE_GAP) + ["1"] * generator.randint(1, 4)
+    return "".join(bits[:cycles])
 
 
 def fit(sent, seen, cycles):
@@ -257,7 +269,8 @@ def fit(sent, seen, cycles):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--netlist", action="append", required=True, help="gate netlist; the top's first, then its blocks")
+    parser.add_argument("--netlist", action="append", required=True,
+                        help="gate netlist, the top's first and then its blocks")
     parser.add_argument("--top")
     parser.add_argument("--out", required=True)
     parser.add_argument("--seed", type=int, default=1)
@@ -298,8 +311,10 @@ def main():
 
     # Stimulus, harness and models
     cycles = max(lengths + [total // width]) + MARGIN
+    # Sparse pulses in place of random bits: every flop still sees both values, but the logic behind
+    # the chains stays quiet, which keeps the four-state simulation of the whole engine short
     generator = random.Random(args.seed)
-    sent = {index: "".join(generator.choice("01") for _ in range(cycles)) for index in range(width)}
+    sent = {index: pulses(generator, cycles) for index in range(width)}
     with open(os.path.join(args.out, "stimulus.memb"), "w") as out:
         for cycle in range(cycles):
             out.write("".join(sent[index][cycle] for index in reversed(range(width))) + "\n")
@@ -315,7 +330,7 @@ def main():
         os.remove(response)
     log = os.path.join(args.out, "sim.log")
     status, output = run_simulator(files, "scan_shift_tb", args.out, log, args.timeout)
-    if status != 0 or "scan_shift: " not in output:
+    if status != 0 or "scan_shift done" not in output:
         raise NetlistError(f"simulation ended with {status} before the last cycle, see {log}")
     rows = [line.strip() for line in open(response)]
     if len(rows) != cycles or any(len(row) != width for row in rows):
@@ -339,7 +354,8 @@ def main():
         else:
             measured = fit(sent[index], seen, cycles)
             if measured:
-                failures.append(f"chain {index}: the simulation shifts through {measured[0]} flops, but the netlist trace failed")
+                failures.append(f"chain {index}: the simulation shifts through {measured[0]} flops, "
+                                "but the netlist trace failed")
 
     for failure in failures:
         print(f"FAIL {failure}")

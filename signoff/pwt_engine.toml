@@ -35,18 +35,18 @@ name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
 # Scan ports only shift in the shift mode, whose budgets are locked; in the
-# functional mode they get the lane ports' budget of half a period
+# functional mode they get a token 100 ps
 [[timing.port]]
 name = "scan_in*"
 modes = ["func"]
-input_ns = [0.0, 0.45]
+input_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["func"]
-output_ns = [0.0, 0.45]
+output_ns = [0.0, 0.1]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
 

@@ -1,0 +1,278 @@
+Project checks
+==============
+
+The engine is built from six copies of the hardened lane around the engine
+level, and each level is signed off on its own by the sign-off command. A few
+things fall between the levels or outside the command, and short scripts of
+our own hold them: a scan shift through every chain, a four-state simulation
+of the reset, flat timing of the engine with its lanes, the clock latency and
+skew, the cell mix and utilization, and the routed M6 against the lane's
+reserved tracks. The floorplan and scan targets of the placed levels
+(utilization band, keep-outs, pin sides, macro orientation, chains, routing
+layers and the reserved tracks' obstructions) are held by
+``scripts/check_floorplan.py``, which belongs to the layout flow.
+
+Every script prints one ``FAIL`` line per failure and a closing summary line,
+and exits 1 on any failure. A script that cannot do its work fails as well: a
+missing tool, file or report section, a line that it cannot read, a crash or a
+time-out is never taken as a pass. The simulator and the timing tool are
+reached through ``CHECK_SIM`` and ``CHECK_PNR``, which ``tools/checks.mk``
+sets, and no script runs more than four threads.
+
+Inputs
+------
+
+The checks read the final netlist and parasitics of each level from a whole
+sign-off run of that level. Before the levels are routed, the same checks run
+on the placed databases, with parasitics estimated from the placement and the
+clocks ideal (``CHECK_STAGE=placed``). Their figures are then estimates.
+
+=============== ============================================= ==============================================
+input           final (default)                               placed (``CHECK_STAGE=placed``)
+=============== ============================================= ==============================================
+netlist         ``build/signoff/LEVEL/layout/final.v``        ``build/checks/LEVEL/place.v``
+parasitics      ``build/signoff/LEVEL/parasitics/SS.spef``,   ``build/checks/LEVEL/place.spef``, one for
+                ``FF.spef``                                   both corners
+layout          ``build/signoff/LEVEL/layout/final.def``      ``build/LEVEL/place.def``
+clocks          propagated through the tree                   ideal
+=============== ============================================= ==============================================
+
+``make check-placed`` writes the placed netlists and estimated parasitics with
+``scripts/estimate_parasitics.tcl``.
+
+Scan shift
+----------
+
+``scripts/scan_shift.py`` traces every chain of a gate netlist from
+``scan_in[i]`` to ``scan_out[i]`` through the scan flops' ``SI`` and ``QN``
+pins, the buffers and inverters between them and, at the engine, through the
+lanes. The kit's scan flops have only an inverting output, so every flop and
+inverter on the way flips the data. The trace gives each chain's length and
+polarity. At the engine, chain ``4i + c`` must run through chain ``c`` of lane
+``i`` in ``lane_id`` order, and chains 24 to 28 through no lane.
+
+The script then writes a testbench under its build folder and simulates the
+netlist in four states from an unknown start, with ``scan_en`` and
+``test_mode`` high, both resets released and both clocks at the shift rate.
+Each chain gets its own random pattern for as many cycles as the longest
+chain holds flops, plus 64: zeros with bursts of one to four ones, about one
+every 25 cycles. Every flop then sees both values, while the logic behind the
+flops stays quiet, which keeps the engine's simulation short. From the cycle
+after a chain is full, each ``scan_out`` bit must be known and equal to the
+bit sent as many cycles earlier as the chain has flops, inverted where the
+trace says so. When a chain fails, the script also looks for the length and
+polarity that the output does fit, which usually points at the broken place.
+
+::
+
+    make check-scan
+
+On the placed netlists both levels together took under two minutes, in one
+simulator thread. An earlier lane netlist took 18 minutes and 11 GB at the
+engine, and four simulator threads ran several times slower than one. The kit's cell models have no delay, so the
+generated cell models give flop outputs 10 ps. Otherwise a flop behind more
+clock buffers than its neighbour could take the neighbour's new value in the
+same step.
+
+The check does not test capture (``scan_en`` low for a cycle), the chain
+order against a test program, or shift timing, which flat timing and sign-off
+cover in mode ``shift``.
+
+Reset
+-----
+
+``scripts/reset_xcheck.py`` runs ``tb/pwt_reset_xcheck_tb.sv`` on the
+engine's final netlist with the lanes' final netlist inside it, in four
+states from an unknown start. Both resets are asserted from time zero for
+60 ns (at least 5 ``ring_clk`` and 32 ``clk`` cycles) and released off the
+clock edges. The inputs are idle, the receiver is up and returns its 16
+credits once ``le_tx_up`` rises, and the run lasts 300 core cycles after the
+release.
+
+These outputs must never be unknown from the edge given on:
+
+================================================ ========================
+output                                           known from
+================================================ ========================
+``mp_ready``, ``le_valid``, ``le_tx_up``         third ``clk`` edge
+``ring_out_valid``                               third ``ring_clk`` edge
+each lane's ``bc_credit``, ``lc_valid``,         sixteenth ``clk`` edge
+``cfg_ready``
+================================================ ========================
+
+The lanes get the core reset through the engine's reset pipeline and their own
+pin register, about 6 cycles, hence the later start. Data outputs and the
+flags that these outputs qualify (``le_first``, ``cfg_error``) may stay
+unknown. The check asks only that the outputs are known, not that their values
+are right, which the testbench checks. With ``--rtl`` the same testbench runs
+on the RTL of ``designs/pwt_engine.json``.
+
+::
+
+    make check-reset
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py timing`` times the engine flat, with every lane as
+its netlist in place of its timing view. Each session of
+``scripts/flat_timing.tcl`` reads the corner's libraries, both netlists, the
+mode's engine constraints, the engine's parasitics and one parasitics file per
+lane instance (``read_spef -path``). It runs once for each mode (``func``,
+``shift``) at each corner (slow: SS libraries and ``SS.spef``, fast: FF and
+``FF.spef``). With a clock tree, the constraints are read with
+``clock_tree_built`` set and the clocks propagated, so the port budgets count
+from the mean register latency of the whole engine, lanes included.
+
+A session fails on negative setup or hold slack, an unconstrained endpoint, or
+a driver with a load whose net has no parasitics or only part of them (tie
+cells aside). The table gives the worst slack and total negative slack of each
+side and the worst slack of paths through the lanes' pins, which the levels'
+own sign-off runs only see through budgets.
+
+::
+
+    make check-flat-timing
+
+Reports of each session are kept in ``build/checks/flat_timing/MODE_CORNER/``
+(``setup_paths.txt``, ``hold_paths.txt``, the end points, and the unannotated
+and unconstrained lists). The check does not judge slew, capacitance, pulse
+width or the typical corner, which sign-off covers at each level.
+
+Clock latency and skew
+----------------------
+
+``scripts/flat_timing.py clocks`` sources ``scripts/clock_report.tcl`` in the
+lane alone (its own constraints) and in the flat engine (``func``), at both
+corners. At every register clock pin it takes the late arrival of the rising
+edge, without memories and clock gates, which are no sinks of the tree. The
+pins are grouped by level: the lane alone, the engine's own registers, each
+lane instance in the engine, and all registers of the engine together, which
+is the skew across the hierarchy.
+
+The skew of a group is its latest latency minus its earliest. The limits are
+our own, in shares of the clock's period, since the specification gives none.
+A long tree costs OCV on every path whose launch and capture branches part
+near the root, so the latency is bounded too.
+
+============================================ ============= ===============
+registers                                    skew          latest latency
+============================================ ============= ===============
+the lane alone                               5%            30%
+the engine's own, and each lane in the       5%            60%
+engine
+all registers of the engine, lanes included  10%           60%
+============================================ ============= ===============
+
+At 909 ps that is 45 ps of skew within a level, 91 ps across the hierarchy,
+and 273 ps and 545 ps of latency. A register whose clock pin sits on a clock
+port's own net has no tree and fails the check. Before the clock tree is built
+the clocks are ideal, so the check fails with that reason and its figures mean
+nothing.
+
+::
+
+    make check-clocks
+
+``clock_skew.txt`` and ``clock_latency.txt`` beside each session hold the
+timer's own skew (between registers that share a path, with OCV and pessimism
+removal) and latency reports for reference.
+
+Cell mix and utilization
+------------------------
+
+``scripts/cell_mix.py`` counts the logic cells of each level's layout, taps,
+fillers, decaps and macros left out, and their areas from the LEF files. The
+flat figures count each lane six times in place of its footprint.
+
+=============================== ==============================================
+figure                          limit
+=============================== ==============================================
+SLVT share of logic cells       at most 32% in the lane, the engine level and
+                                the engine flat
+starting utilization of the     46%, within 1 point: cells and macros of the
+lane                            floorplan over the core, taps left out
+utilization                     reported for each level and flat; fails only
+                                above 100%
+=============================== ==============================================
+
+The core is the bounding box of the rows. The floorplan sets the lane's outline
+from its scan-swapped cells, so its starting figure is read from the
+floorplan's DEF.
+
+::
+
+    make check-cell-mix
+
+M6 reservation
+--------------
+
+``scripts/m6_reservation.py`` reads the routed DEF of the lane and of the
+engine and finds every shape on M6: signal and supply wires, the M6 metal of
+vias, and patches. In the lane, the reserved groups are the first 30 tracks of
+every 90 (y = 5.76 p to 5.76 p + 1.888 um from the lane's origin), and no
+shape may reach into one anywhere across the die. In the engine, each lane's
+groups are placed as the lane stands (unmirrored or mirrored about the x axis),
+the groups of all six lanes must fall on one 5.76 um grid, and no engine shape
+may reach into a row's groups anywhere across the engine's width, channels
+and edge strips included. With ``--lane-lef`` the lane's abstract must have the
+size of the lane's layout.
+
+::
+
+    make check-m6
+
+The check reads only the DEF, so it trusts that the routing obstructions and
+the abstract's M6 blockages are those of the layout. Whether the reserved
+tracks are free of the lane's supply straps before routing is part of the
+floorplan check.
+
+Failing inputs
+--------------
+
+Each script fails on a small input under ``tests/cases/``. The commands below
+need no make and run from the repository root. ``make check-bad`` runs them
+all and checks that each one fails for the reason planted.
+
+=============================== ============================================ ==========================================
+case                            fault                                        expected failure
+=============================== ============================================ ==========================================
+``bad_scan/chains.v``           chain 1's middle flop has its scan enable    ``FAIL chain 1: scan_out[1] wrong from
+                                tied low, which its wiring does not show     cycle 3``
+``bad_reset/``                  ``le_valid`` comes from a flop that holds    ``FAIL le_valid unknown at 357 edges``
+                                its own output, with no reset
+``bad_flat/``, ``timing``       a buffer chain on long wires in each lane,   ``FAIL func_slow: setup slack -1069.0 ps``
+                                fed by an engine register
+``bad_flat/``, ``clocks``       every register hangs on the clock port's     ``FAIL lane_slow: registers clocked
+                                own net                                      straight from a clock port``
+``bad_cell_mix/pwt_lane.def``   three of four logic cells are SLVT           ``FAIL pwt_lane: SLVT is 75.0% of cells``
+``bad_m6/pwt_lane.def``         a signal wire on M6 in the lowest reserved   ``FAIL pwt_lane: wire of crossing``
+                                group
+=============================== ============================================ ==========================================
+
+The reduced engine of ``bad_flat`` leaves most of its inputs unread, so flat
+timing also reports them as unconstrained endpoints.
+
+::
+
+    CHECK_SIM=tools/sim.sh python3 scripts/scan_shift.py \
+      --netlist tests/cases/bad_scan/chains.v --out build/checks/bad_scan
+
+    CHECK_SIM=tools/sim.sh python3 scripts/reset_xcheck.py --out build/checks/bad_reset \
+      --netlist tests/cases/bad_reset/pwt_engine.v --netlist tests/cases/bad_reset/pwt_lane.v
+
+    LIB=$FLOW_HOME/platforms/asap7/lib/NLDM
+    CHECK_PNR=tools/pnr.sh python3 scripts/flat_timing.py timing --out build/checks/bad_flat \
+      --top-netlist tests/cases/bad_flat/pwt_engine.v --block-netlist tests/cases/bad_flat/pwt_lane.v \
+      --top-spef tests/cases/bad_flat/pwt_engine.spef --block-spef tests/cases/bad_flat/pwt_lane.spef \
+      --slow-libs "$LIB/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+                   $LIB/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $LIB/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
+      --fast-libs "$LIB/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
+                   $LIB/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $LIB/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib"
+
+    python3 scripts/cell_mix.py --lane-def tests/cases/bad_cell_mix/pwt_lane.def
+
+    python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def
+
+The clock check runs with ``clocks`` in place of ``timing`` and the same
+arguments (``--out build/checks/bad_clocks``).
