@@ -56,8 +56,17 @@ module pwt_fifo #(
   assign full = count == COUNT_WIDTH'(DEPTH);
 
   // A push into a full FIFO is allowed only together with a pop.
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(push && full && !pop));
       assert (!(pop && empty));
     end

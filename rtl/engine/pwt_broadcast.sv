@@ -76,8 +76,17 @@ module pwt_broadcast
     end
   end
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(accept && slot_valid[write_slot]));
     end
   end
@@ -133,7 +142,7 @@ module pwt_broadcast
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checked) begin
         assert (count <= CREDIT_WIDTH'(BC_DEPTH));
         assert (!(count == CREDIT_WIDTH'(BC_DEPTH) && credit_column0[lane] && !send));
         assert (!(count == '0 && send));

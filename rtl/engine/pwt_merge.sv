@@ -66,6 +66,15 @@ module pwt_merge
   assign arrived = {column2_relay, column1_notice};
   assign lane_available[1:0] = lane_waiting[1:0];
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   for (genvar lane = 2; lane < 6; lane++) begin : g_waiting
     logic [WAITING_WIDTH-1:0] count;
 
@@ -82,7 +91,7 @@ module pwt_merge
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checked) begin
         assert (count <= WAITING_WIDTH'(LC_DEPTH));
         assert (!(count == '0 && take));
         assert (!lane_available[lane] || lane_waiting[lane]);
@@ -200,7 +209,7 @@ module pwt_merge
   );
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checked) begin
       assert (!merged_live || column2_pop);
     end
   end

@@ -61,6 +61,15 @@ module pwt_merge_column
     .gclk(fifo_clock)
   );
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     pwt_fifo #(
       .WIDTH(128),
@@ -101,7 +110,7 @@ module pwt_merge_column
     end
 
     always_ff @(posedge clk) begin
-      if (rst_n) begin
+      if (rst_n && checked) begin
         assert (!(lc_valid[lane] && fifo_full[lane]));
         assert (!(in_pop && fifo_empty[lane]));
         assert (!(in_pop && initial_credit));

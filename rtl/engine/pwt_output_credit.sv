@@ -73,8 +73,17 @@ module pwt_output_credit
     credit_in_hand = credit_count >= 5'd1;
   end
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (credit_count <= 5'(LE_CREDITS));
       assert (!(credit_count == 5'(LE_CREDITS) && credit_column[0] && link_column[0] && !take));
       assert (!(credit_count == '0 && take));

@@ -191,8 +191,17 @@ module pwt_ring_core
     end
   end
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && checked) begin
       assert (!(state == IDLE && acknowledge));
       assert (!(state == START && acknowledge));
       assert (!(state == WAIT && acknowledge));

@@ -206,8 +206,17 @@ module pwt_ring_side (
     end
   end
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge ring_clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (rst_n && checked) begin
       assert (!(serve && request));
       assert (!(state == DATA && request));
       assert (state != REPLY_DATA || stage_valid[2:1] == 2'b00);

@@ -566,8 +566,17 @@ module pwt_lane
   assign pass_slot = pass_addr[6:4];
   assign pair_names_pass_slot = pair_active && ((pair_slot0 == pass_slot) || (pair_dual && (pair_slot1 == pass_slot)));
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       // one user per bank port and per table
       assert ((upd_valid & pass_valid) == 4'd0);
       assert (!(table_access && (pair_active || conv0_read || conv1_read)));

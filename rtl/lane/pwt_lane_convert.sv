@@ -374,8 +374,17 @@ module pwt_lane_convert
 
   assign busy = step_active || s1_valid || s2_valid || s3_valid || s4_valid || s5_valid || mac_valid || (tail_valid != 5'd0);
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       assert (!((mp_start || e2l_start) && !conv_free));
       assert (!(mp_start && e2l_start));
       assert (sum_valid == tail_valid[4]);

@@ -207,8 +207,17 @@ module pwt_lane_input
 
   // The buffer checks its own overflow, which means a beat came without a
   // credit.
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       assert (credits_owed <= 4'(BC_DEPTH));
     end
   end

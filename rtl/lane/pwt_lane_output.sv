@@ -173,8 +173,17 @@ module pwt_lane_output
     lc_data <= send ? beat_data : 128'd0;
   end
 
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       assert (!(alloc && !room));
       assert (!(result_write && complete[result_entry]));
       assert (credits <= 3'(LC_DEPTH));

@@ -99,8 +99,17 @@ module pwt_lane_scatter
   assign busy = (upd_valid != 4'd0) || (adding != 4'd0) || (upd_done != 4'd0);
 
   // The bank phases keep the two translators on different banks.
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       assert ((take0 & take1) == 4'd0);
     end
   end

@@ -476,8 +476,17 @@ module pwt_lane_sequencer
   end
 
   // checks
+  // Assertions start at the first reset, since every register is unknown until then.
+  logic checked = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (!reset_n) begin
+      checked <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_n && checked) begin
       assert (!((record_write || source_commit) && record_valid[parse_pointer]));
       assert (!(close_push && !close_room));
       assert (!(e2l_start && !close_valid[close_head]));
