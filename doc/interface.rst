@@ -86,7 +86,9 @@ after it the receiver sees the rest of the cut result (which it drops) and
 then whole results.
 
 Between beats ``le_valid`` and ``le_first`` are low and ``le_data`` holds
-the last beat sent. The engine sends a beat only with a credit in hand. In this revision the
+the last beat sent. When every lane holds a whole contribution and the engine
+holds credits for three beats, the result's three beats leave on consecutive
+cycles. The engine sends a beat only with a credit in hand. In this revision the
 merge tree takes a beat from the lanes while one or more credits remain,
 counting the beats already on their way east.
 

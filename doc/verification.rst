@@ -77,10 +77,13 @@ the testbench against ``pwt_lane_pkg``.
 
 Tables are loaded over the ring, which costs about 20 core cycles a request.
 The cases load only what they use: both conversion tables in full and the 32
-factor words of each offset in use, with three or four offsets a case. Tables
-common to all lanes go to every lane at once (target 6), and one offset of the random cases
-is loaded lane by lane with different values, as are the shift settings, so
-that a lane which took another lane's list would show in the sum.
+factor words of each offset in use, with three to six offsets a case. Tables
+common to all lanes go to every lane at once (target 6). In ``random_1`` one
+offset is loaded lane by lane with different values, and most phases set the
+shifts lane by lane, so that a lane which took another lane's list would show
+in the sum. The other two random cases load that offset once for all lanes,
+which saves about 400 requests each. Read requests carry random data in
+their data beat, which the lanes must ignore.
 
 ===== ======================================================================
 field ``sizes.memh``
@@ -92,7 +95,7 @@ field ``sizes.memh``
 4     event requests, sent at the event
 5     1 when ``expect_t1.memh`` exists
 6     event: 0 none, 1 receiver reset, 2 ring reset, 3 core reset, 4 both
-      resets, 5 event requests
+      resets, 5 event requests, 6 receiver release
 7, 8  the event waits for this many output beats and input beats
 9     1 to stall the receiver until the event
 10,11 limit on the interval between result headers, for two and one
@@ -120,7 +123,9 @@ model keeps the rules of the local output link: it raises ``le_rx_up`` after
 its own reset, empties its 16-beat buffer and returns 16 credits when the link
 comes up, returns no credit while ``le_tx_up`` is low and drops beats while
 its ``le_rx_up`` is low. It frees beats at a rate that changes at random
-(5% to 100% of cycles), and fails the run on any overrun. The ring master
+(5% to 100% of cycles), and fails the run on any overrun. A phase can stall
+the receiver until its event, and after a release event the receiver frees
+every beat in the cycle it arrives until the phase ends. The ring master
 sends one request to this node at a time, with random packets for other nodes
 in between, and repeats a request that was answered NOT_SERVED or lost in a
 reset.
@@ -129,6 +134,10 @@ The checks run every cycle once the first reset has acted:
 
 * every ``le_`` beat against the expected beats in order, including
   ``le_first``, and a beat beyond the expected ones
+* between beats, ``le_first`` low and ``le_data`` holding the last beat sent
+  (from the eighth cycle after a core reset)
+* after a release, once the receiver has returned all 16 credits, the three
+  beats of each result on consecutive cycles
 * ``le_valid`` only with ``le_tx_up`` high, and ``mp_ready``, ``le_tx_up``
   and ``le_valid`` low from the third ``clk`` edge of a core reset on
 * no unknown value on ``mp_ready``, ``le_valid``, ``le_tx_up`` or
@@ -161,8 +170,9 @@ plusarg                    meaning
 Runs
 ----
 
-The bench has ten runs. Together they take about 28 s in Verilator on the full
-design and about 25 s in the four-state simulator.
+The bench has ten runs. Together they took 27 s to 33 s in the sign-off bench
+check (Verilator, depending on the load of the machine) and 33 s one after
+another in the four-state simulator, builds included.
 
 =============================== =============================================== ==================
 run                             checks                                          covers
@@ -173,17 +183,25 @@ run                             checks                                          
                                 17 at most 1,024 cycles (2,048 with one
                                 translator); prints ``box_interval_cycles``,
                                 ``translators`` and the window in ns
-``+test=random +seed=1`` to     random SOURCEs (counts 0 to 63), CLOSEs, type 0 R4, framing
-``3``                           and 3 messages, stray beats and cut SOURCEs;
-                                random gaps and back-pressure on ``le_credit``
+``+test=random +seed=1`` to     random SOURCEs (counts 0 to 63), CLOSEs, type 0 R4, framing,
+``3``                           and 3 messages, stray beats and cut SOURCEs;    product shift 0
+                                random gaps and back-pressure on ``le_credit``;
+                                then a second phase with shifts drawn per lane,
+                                product and operand shifts of 0 or 1, small
+                                factors and coefficients, so that the lowest
+                                product bits reach the result
 ``+test=directed``              last update of a slot in the last pair before   R1, R2 (18 entries),
-                                its CLOSE; zero counts in some directions; two  R3, R12, eight
-                                CLOSEs of one slot; eight CLOSEs and a SOURCE   CLOSEs
+                                its CLOSE; zero counts in some directions; two  R3, R12, C6, eight
+                                CLOSEs of one slot; eight CLOSEs and a SOURCE   CLOSEs, lane flags
                                 that reuses all slots; pair order with
                                 saturating sums; 18 entries on the reopened
                                 slot at most 1,088 cycles a result;
                                 (-32768 - 32768i) squared, STATUS bits and
-                                saturation flags
+                                saturation flags; each lane alone saturating
+                                a slot (one result later in a second round),
+                                with both result buffers of every lane full
+                                behind a stalled receiver; after the release,
+                                results in three consecutive beats
 ``+test=reset_core +seed=4``    core reset in mid-traffic; with 16 beats held   R3, R5, R7,
                                 by the receiver; in the middle of a 15-beat     resynchronization,
                                 SOURCE whose rest is offered after the reset;   idle-link reset,
@@ -193,9 +211,11 @@ run                             checks                                          
                                 output stream goes on), ring reset alone in     ring reset
                                 mid-traffic (data path unaffected)
 ``+test=regs +seed=6``          every register rule at reset and when stopped;  register rules
-                                table reads of every table; refusals while the
-                                lane runs and while it is busy with results
-                                that a stalled receiver holds back
+                                table reads of every table, read again to show
+                                that reads change no word; TABLE_HI read after
+                                the address moved and after traffic; refusals
+                                while the lane runs and while it is busy with
+                                results that a stalled receiver holds back
 ``+test=ring +ring_ns=10``      requests for this node and others during a core R6, ring handshake
 ``+seed=7``                     reset; a request while one is served; core,
                                 ring and both resets in each ``ring_clk``
@@ -206,11 +226,95 @@ run                             checks                                          
 
 The runs are built with the file list ``rtl/pwt_lane_pkg.sv``,
 ``rtl/common/*.sv``, ``rtl/macros/*.v``, ``rtl/lane/*.sv``,
-``rtl/engine/*.sv`` and ``tb/*.sv``, and run from the repository root::
+``rtl/engine/*.sv`` and ``tb/pwt_engine_tb.sv``, and run from the repository
+root::
 
     python3 model/gen_cases.py
     verilator --binary --timing --top-module pwt_engine_tb FILES
     obj_dir/Vpwt_engine_tb +test=workload +period_ns=0.909
+
+This revision builds the lane with one translator. The testbench takes
+``TRANSLATORS`` from ``pwt_lane_pkg``, checks LANE_INFO and ENGINE_INFO
+against it, and uses ``expect_t1.memh`` and the one-translator interval
+limits where it is 1. Both settings are run, the other one on a copy of the
+package in the build folder. The locked goal is an interval times translators
+of at most 2,048, so the one-translator lane meets it with no margin.
+
+=========== ========= ======================= ========================
+translators runs      ``box_interval_cycles`` interval x translators
+=========== ========= ======================= ========================
+1           10 pass   2,048                   2,048
+2           10 pass   1,024                   2,048
+=========== ========= ======================= ========================
+
+Mutants and coverage
+--------------------
+
+Sign-off draws 30 mutants over all modules and 20 in control logic at each
+level, and the bench must catch 26 and 14 of them. The first draw at the
+engine level left six survivors, four of which showed real gaps in the bench,
+and the lane level left one more. Each of these now has a test.
+
+============================================== =====================================================
+mutant                                         test that catches it
+============================================== =====================================================
+engine output data clock gate held open, so    ``le_data`` held between beats, checked every cycle
+``le_data`` changes between beats
+a lane's translation flag taken into its other lane-only saturation in ``directed``, in both
+result buffer                                  result buffers of every lane
+initial lc credits returned before the lane's  three consecutive beats a result after the release in
+first ``bc_credit`` (finding C6)               ``directed``
+lowest product bit stuck at 0                  second phase of the random runs, product shift 0
+table write enabled by a TABLE_HI read         every table word read again in ``regs``
+============================================== =====================================================
+
+The draw follows the RTL, so it moved a little when the lane went to one
+translator. The figures before are from the two-translator design, those
+after from the one-translator design of this revision.
+
+================ ======== ============== ==============
+draw             bar      before (two    after (one
+                          translators)   translator)
+================ ======== ============== ==============
+engine, all      26 of 30 24             28
+engine, control  14 of 20 18             18
+lane, all        26 of 30 27             27, one proved equivalent
+lane, control    14 of 20 18             18
+================ ======== ============== ==============
+
+On the earlier two-translator draw the same bench catches 28 of 30 at both
+levels. These survivors remain, and we found no port-level test for them:
+
+* A clock inverted at a clock-gate or memory clock pin (engine). A
+  zero-delay simulation cannot show it.
+* A SOURCE record clock gate that stays shut during reset (engine, two of
+  them). The record beats have no reset and are always written before they
+  are read.
+* The merge's beat position counting 0, 3, 2 instead of 0, 1, 2 (engine). The
+  position is only compared with 0, so this is equivalent, but the proof did
+  not finish.
+* The pass taking a slot's flag again one cycle after its last row begins
+  (lane). The flag was cleared in the cycle before, and no update of the slot
+  can land in that cycle, because the reopened slot's pairs wait for the last
+  row.
+* Factor table 0 enabled in every cycle (lane). It adds reads that no output
+  uses.
+* A bit of the forwarded sum in an accumulator bank (lane). With one
+  translator a bank is updated at most every fourth cycle, so nothing is ever
+  forwarded. With two translators the same fault fails every run.
+* The reset value of the result row counter (lane). No run shows any
+  difference at a lane port, although a copy of the RTL with the counter
+  reset to 1 fails ``directed`` at once, so we could not tell what the
+  mutant changes.
+* The translator's busy term reduced to its first operand stage (lane). Only
+  STATUS.busy and the refusal of table and SHIFT accesses see it, for a few
+  cycles at the end of a pair. A ring access takes about 20 cycles and
+  cannot be placed there from the ports with a result the model can predict.
+
+Line and branch coverage are 99.1% and 98.9% at the engine level and 99.0%
+and 99.0% at the lane level. With one translator the pair picker's
+second-entry path in ``pwt_lane_sequencer`` cannot be reached, and that is
+all the lane level misses.
 
 Readings of the specification
 -----------------------------
@@ -232,3 +336,11 @@ that it allows and the model documents the one it takes.
   moves the word address, are not checked.
 * The outputs must be low from the third ``clk`` edge of a core reset, which
   allows one register between the reset synchronizer and the output flops.
+* ``le_data`` holds the last beat sent, but no beat has been sent after a
+  core reset. From the eighth cycle after the reset the testbench holds
+  ``le_data`` to the value it shows then, until the first beat.
+* The specification gives no rate for result beats. Each lane holds 4 credits
+  after reset and the merge takes a beat whenever every lane has one waiting
+  and a credit remains, so the testbench expects the three beats of a result
+  on consecutive cycles once the receiver has returned all 16 credits. A lane
+  that lost an initial credit (finding C6) shows as a gap inside a result.

@@ -20,6 +20,7 @@ EVENT_RING_RESET = 2
 EVENT_CORE_RESET = 3
 EVENT_BOTH_RESETS = 4
 EVENT_MID_REQUESTS = 5
+EVENT_RELEASE = 6
 
 # register addresses
 LANE_INFO, CONTROL, SHIFT, STATUS, TABLE_ADDR, TABLE_LO, TABLE_HI, COUNT = range(8)
@@ -70,6 +71,8 @@ class Case:
     def __init__(self, name, seed=1):
         self.name = name
         self.rng = random.Random(seed)
+        # data beats of read requests, which the lanes must ignore
+        self.read_rng = random.Random(seed + 0x5EED)
         self.engines = [pm.Engine(2, ROUNDING, "stream"),
                         pm.Engine(2, ROUNDING, "lane"),
                         pm.Engine(1, ROUNDING, "stream")]
@@ -117,7 +120,7 @@ class Case:
         return self.access(target, addr, 1, data)
 
     def read(self, target, addr, mask=0xFFFFFFFF):
-        return self.access(target, addr, 0, 0, mask)
+        return self.access(target, addr, 0, self.read_rng.getrandbits(32), mask)
 
     def load(self, target, table, first_word, words):
         self.write(target, TABLE_ADDR, table << 8 | first_word)
@@ -316,7 +319,7 @@ def sustained(case, sources, reopened, offsets, first_tag=0x100, first_slot=0):
         closing = (closing + 1) % pm.SLOTS
 
 
-def random_source(case, tag, offsets):
+def random_source(case, tag, offsets, amplitude=1 << 12):
     rng = case.rng
     counts = []
     lists = []
@@ -335,7 +338,7 @@ def random_source(case, tag, offsets):
         counts[direction] = rng.randint(0, 32)
     for count in counts:
         lists.append([(rng.choice(offsets), rng.randrange(pm.SLOTS)) for _ in range(count)])
-    case.source(tag, counts, coefficients(case.rng), lists)
+    case.source(tag, counts, coefficients(case.rng, amplitude), lists)
 
 
 def junk(case):
@@ -352,7 +355,7 @@ def junk(case):
         case.beats(beats[:rng.randint(1, len(beats) - 1)])
 
 
-def random_traffic(case, messages, offsets, first_tag=0x200, junk_rate=0.08):
+def random_traffic(case, messages, offsets, first_tag=0x200, junk_rate=0.08, amplitude=1 << 12):
     rng = case.rng
     tag = first_tag
     done = 0
@@ -362,7 +365,7 @@ def random_traffic(case, messages, offsets, first_tag=0x200, junk_rate=0.08):
         if roll < junk_rate:
             action = lambda: junk(case)
         elif roll < 0.55:
-            action = lambda: random_source(case, tag, offsets)
+            action = lambda: random_source(case, tag, offsets, amplitude)
         else:
             slot = rng.randrange(pm.SLOTS)
             action = lambda: case.close(slot, tag)
@@ -375,6 +378,10 @@ def random_traffic(case, messages, offsets, first_tag=0x200, junk_rate=0.08):
 WORKLOAD_OFFSETS = (0, 5, 10, 15)
 RANDOM_OFFSETS = (1, 6, 11)
 LANE_OFFSET = 28
+SMALL_OFFSET = 22
+SMALL_FACTOR = 8
+RANDOM_MESSAGES = 34
+SMALL_MESSAGES = 10
 
 
 def case_workload():
@@ -389,13 +396,44 @@ def case_workload():
     return case
 
 
+def small_shifts(rng, lane, seed):
+    """Product and operand shifts of 0 or 1, so the low bits of a product reach the result.
+
+    Every lane has both at 0 in one of the three random cases, and the result shift
+    keeps most sums within 16 bits.
+    """
+    m2e = rng.randint(5, 7)
+    xlat = rng.choice((0, 0, 1))
+    operand = rng.choice((0, 0, 1))
+    if (lane + seed) % 3 == 0:
+        xlat = 0
+        operand = 0
+    e2l = 20 - m2e - xlat - operand + rng.choice((-1, 0, 0, 1))
+    return shift_word(m2e, e2l, operand, xlat)
+
+
 def case_random(seed):
     case = Case(f"random_{seed}", seed=100 + seed)
-    load_tables(case, RANDOM_OFFSETS, (LANE_OFFSET,))
+    # only the first case loads an offset lane by lane, which keeps the runs short
+    if seed == 1:
+        load_tables(case, RANDOM_OFFSETS, (LANE_OFFSET,))
+    else:
+        load_tables(case, RANDOM_OFFSETS + (LANE_OFFSET,))
+    load_offset(case, ALL, SMALL_OFFSET, factor_words(case.rng, SMALL_FACTOR))
     configure(case)
     offsets = RANDOM_OFFSETS + (LANE_OFFSET,)
-    random_traffic(case, 44, offsets)
+    random_traffic(case, RANDOM_MESSAGES, offsets)
     assert case.tried(lambda: flush(case, 0xF00))
+    final_checks(case)
+
+    # shifts drawn per lane near zero, with small factors and coefficients
+    case.new_phase()
+    case.write(ALL, CONTROL, 0)
+    for lane in range(pm.LANES):
+        case.write(lane, SHIFT, small_shifts(case.rng, lane, seed))
+    case.write(ALL, CONTROL, 1)
+    random_traffic(case, SMALL_MESSAGES, (SMALL_OFFSET,), first_tag=0x400, amplitude=1)
+    assert case.tried(lambda: flush(case, 0xF80))
     final_checks(case)
     return case
 
@@ -458,6 +496,41 @@ def directed_pair_order(case, offset_plus, offset_minus):
     case.close(4, 0x742)
 
 
+def lane_saturation_round(case, tag, plus, minus, saturating, order):
+    """Slot flags set by translation in some lanes only.
+
+    saturating[t] lists the lanes whose sums of slot t saturate. Those lanes get three
+    updates near 2^30 of one sign on the slot, the others one update of either sign.
+    """
+    rng = case.rng
+    lists = []
+    for lane in range(pm.LANES):
+        entries = []
+        for slot in range(pm.SLOTS):
+            if lane in saturating[slot]:
+                entries += [(plus, slot)] * 3
+            else:
+                entries.append((rng.choice((plus, minus)), slot))
+        rng.shuffle(entries)
+        lists.append(entries)
+    case.source(tag, [len(entries) for entries in lists], [(32767, 0)] + [(0, 0)] * 7, lists)
+    for slot in order:
+        case.close(slot, tag + 1 + slot)
+
+
+def directed_lane_saturation(case, plus, minus):
+    """Each lane alone saturates a result in both of its result buffers."""
+    alone = [(lane,) for lane in range(pm.LANES)] + [(1, 4), ()]
+    lane_saturation_round(case, 0x750, plus, minus, alone, range(pm.SLOTS))
+    # the receiver holds back its first 16 beats until the first round is in
+    case.phase.event = EVENT_RELEASE
+    case.phase.stall = 1
+    case.phase.trigger_received = 16
+    case.phase.trigger_sent = len(case.phase.stream)
+    # one result later, so every lane's flag lands in its other buffer
+    lane_saturation_round(case, 0x770, plus, minus, alone, (7, 0, 1, 2, 3, 4, 5, 6))
+
+
 def case_directed():
     case = Case("directed", seed=21)
     offsets = (2, 7, 13)
@@ -480,6 +553,11 @@ def case_directed():
     case.write(ALL, SHIFT, shift_word(0, 20, 16, 0))
     case.write(ALL, CONTROL, 1)
     directed_pair_order(case, 20, 25)
+    final_checks(case)
+
+    # slot flags of single lanes, both result buffers of every lane in use
+    case.new_phase()
+    directed_lane_saturation(case, 20, 25)
     final_checks(case)
 
     # R2: 18 entries on the reopened slot cost at most 64 cycles a source
@@ -634,6 +712,18 @@ def case_regs():
                 case.read(lane, TABLE_LO)
                 case.read(lane, TABLE_HI)
             case.read(lane, TABLE_ADDR)
+            # TABLE_HI read after the address moved on
+            case.write(lane, TABLE_ADDR, table << 8 | 0xFF)
+            case.read(lane, TABLE_LO)
+            case.write(lane, TABLE_ADDR, (table + 1) % 6 << 8 | 0x00)
+            case.read(lane, TABLE_HI)
+            case.read(lane, TABLE_ADDR)
+        # reads change no word
+        for table in range(6):
+            case.write(lane, TABLE_ADDR, table << 8 | 0xFF)
+            for _ in range(2):
+                case.read(lane, TABLE_LO)
+                case.read(lane, TABLE_HI)
     case.load(ALL, 3, 0x40, [rng.getrandbits(64) for _ in range(3)])
     for lane in range(pm.LANES):
         case.write(lane, TABLE_ADDR, 3 << 8 | 0x41)
@@ -693,6 +783,13 @@ def case_regs():
     case.new_phase()
     offsets = (3,)
     load_tables(case, offsets)
+    # TABLE_LO read before the traffic, TABLE_HI read after it
+    for lane in range(pm.LANES):
+        table = (2 + lane) % 6
+        if table >= 2:
+            case.load(lane, table, 0x90, [rng.getrandbits(64)])
+        case.write(lane, TABLE_ADDR, table << 8 | 0x90)
+        case.read(lane, TABLE_LO)
     configure(case)
     for index in range(12):
         case.source(0xA00 + index, [4] * 6, coefficients(rng), [[(3, index % 8)] * 4] * 6)
@@ -719,6 +816,8 @@ def case_regs():
     case.group = "pre"
     final_checks(case)
     case.group = "final"
+    for lane in range(pm.LANES):
+        case.read(lane, TABLE_HI)
     case.write(ALL, CONTROL, 0)
     case.write(3, SHIFT, 0x1F1F1F1F)
     case.read(3, SHIFT)

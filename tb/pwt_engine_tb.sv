@@ -32,6 +32,7 @@ module pwt_engine_tb;
   localparam int EVENT_CORE_RESET = 3;
   localparam int EVENT_BOTH_RESETS = 4;
   localparam int EVENT_MID_REQUESTS = 5;
+  localparam int EVENT_RELEASE = 6;
 
   // reply status
   localparam int ST_OK = 0;
@@ -192,6 +193,7 @@ module pwt_engine_tb;
 
   logic checks_on;
   int core_low_clk;
+  int core_high_clk;
   int reset_grace = 3;
   int credit_reserve = 0;
   bit verbose = 1'b0;
@@ -229,6 +231,10 @@ module pwt_engine_tb;
   bit rx_stall;
   int rx_consume_percent;
   bit rx_vary;
+  bit rx_drain;
+  int drain_owed;
+  longint release_cycle;
+  int release_count;
   int rx_fill;
   int rx_owed;
   bit rx_tx_seen;
@@ -255,15 +261,44 @@ module pwt_engine_tb;
     received_count++;
   endtask
 
+  // le_data holds the last beat sent until the next one
+  logic [127:0] le_held;
+  bit le_held_known;
+
+  task automatic check_le_idle();
+    if (core_high_clk < 8) begin
+      le_held_known = 1'b0;
+      return;
+    end
+    if (le_valid === 1'b1) begin
+      le_held = le_data;
+      le_held_known = 1'b1;
+      return;
+    end
+    if (le_first !== 1'b0) begin
+      fail($sformatf("le_first %b between beats", le_first));
+    end
+    if (!le_held_known) begin
+      le_held = le_data;
+      le_held_known = 1'b1;
+    end else if (le_data !== le_held) begin
+      fail($sformatf("le_data changed between beats: %032h, last beat %032h", le_data, le_held));
+      le_held = le_data;
+    end
+  endtask
+
   task automatic core_side_checks();
     if (rst_n === 1'b0) begin
       core_low_clk++;
+      core_high_clk = 0;
     end else begin
       core_low_clk = 0;
+      core_high_clk++;
     end
     if (!checks_on) begin
       return;
     end
+    check_le_idle();
     if (core_low_clk >= reset_grace) begin
       if (mp_ready !== 1'b0 || le_tx_up !== 1'b0 || le_valid !== 1'b0) begin
         fail($sformatf("%0d cycles into a core reset: mp_ready %b, le_tx_up %b, le_valid %b",
@@ -277,6 +312,25 @@ module pwt_engine_tb;
         fail("le_valid while le_tx_up is low");
       end
       check_le_beat();
+    end
+    check_drain();
+  endtask
+
+  // with every credit back, a result leaves in three consecutive cycles
+  task automatic check_drain();
+    if (!rx_drain || clk_cycle - release_cycle < 2 * LE_CREDITS) begin
+      drain_owed = 0;
+      return;
+    end
+    if (drain_owed > 0) begin
+      if (le_valid !== 1'b1) begin
+        fail($sformatf("gap inside a result with %0d credits in hand", LE_CREDITS));
+        drain_owed = 0;
+        return;
+      end
+      drain_owed--;
+    end else if (le_valid === 1'b1 && le_first === 1'b1) begin
+      drain_owed = 2;
     end
   endtask
 
@@ -310,7 +364,7 @@ module pwt_engine_tb;
     if (rx_vary && below(400) == 0) begin
       rx_consume_percent = 5 + below(96);
     end
-    if (rx_fill > 0 && !rx_stall && below(100) < rx_consume_percent) begin
+    if (rx_fill > 0 && !rx_stall && (rx_drain || below(100) < rx_consume_percent)) begin
       rx_fill--;
       rx_owed++;
     end
@@ -724,7 +778,7 @@ module pwt_engine_tb;
 
   task automatic reg_read(input int target, input int addr, output int status,
                           output logic [31:0] rdata);
-    ring_call(request(target, addr, 1'b0), 32'h0, status, rdata);
+    ring_call(request(target, addr, 1'b0), random_word(), status, rdata);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -923,6 +977,13 @@ module pwt_engine_tb;
         EVENT_MID_REQUESTS: begin
           ring_group(pre_count, mid_count, folder);
         end
+        EVENT_RELEASE: begin
+          $display("receiver released after %0d beats in, %0d beats out", sent_count,
+                   received_count);
+          release_cycle = clk_cycle;
+          release_count = received_count;
+          rx_drain = 1'b1;
+        end
         default: fail($sformatf("unknown event %0d", event_kind));
       endcase
       rx_stall = 1'b0;
@@ -930,6 +991,11 @@ module pwt_engine_tb;
 
     wait_for("output beats", 200000, received_count, expect_count);
     wait_for("input beats", 100000, sent_count, stream_count);
+    if (event_kind == EVENT_RELEASE) begin
+      $display("%0d beats out in %0d cycles after the release", received_count - release_count,
+               clk_cycle - release_cycle);
+      rx_drain = 1'b0;
+    end
     if (size_mem[SZ_LIMIT_TWO] != 0) begin
       check_interval(folder);
     end
@@ -1182,6 +1248,8 @@ module pwt_engine_tb;
     clk_cycle = 0;
     ring_cycle = 0;
     core_low_clk = 0;
+    core_high_clk = 0;
+    le_held_known = 1'b0;
     core_low_ring = 0;
     ring_low_ring = 0;
     since_ring_release = 0;
@@ -1197,6 +1265,8 @@ module pwt_engine_tb;
     rx_stall = 1'b0;
     rx_consume_percent = 70;
     rx_vary = 1'b0;
+    rx_drain = 1'b0;
+    drain_owed = 0;
     rx_fill = 0;
     rx_owed = 0;
     rx_tx_seen = 1'b0;
