@@ -25,9 +25,9 @@ R3    serious   A pass read sums that its lane never       Valid bit per slot an
                 reset)                                     and the core reset clears them all.          reset)
 R4    moderate  Registered valid and pop on both sides     ``lc_`` is credit-based with a 4-beat FIFO   every run with le_credit
                 repeated and dropped contribution beats    per lane in the engine.                      back-pressure
-R5    serious   Clock gates stayed shut during reset, so   Each clock gate opens while its domain's     four-state reset simulation,
+R5    serious   Clock gates stayed shut during reset, so   Each clock gate opens while its domain's     ``make check-reset``,
                 gated registers kept old values            reset is asserted.                           ``reset_core``
-R6    serious   The ring handshake ignored the other       Each domain's reset is synchronized into     ``reset_ring``, ``reset_core``
+R6    serious   The ring handshake ignored the other       Each domain's reset is synchronized into     ``ring``, ``reset_link``
                 domain's reset: double writes, stale       the other half and ends the handshake on
                 acknowledges, a stalled ring               both sides. NOT_SERVED while the core is in
                                                            reset or busy.
@@ -56,7 +56,7 @@ Second reading
 id    severity  failing case                               fix                                          covered by
 ===== ========= ========================================== ============================================ ===============================
 C1    serious   After a reset of the engine alone the      ``le_tx_up`` and ``le_rx_up`` levels. The    ``reset_core`` (engine alone,
-                output link had no credits and hung; a     link is up only while both are high, the     idle link), ``rx_reset``
+                output link had no credits and hung; a     link is up only while both are high, the     idle link), ``reset_link``
                 receiver reset alone gave the engine 16    engine counts credits only then, and the
                 extra credits                              receiver returns 16 fresh credits on each
                                                            rise.
@@ -69,10 +69,10 @@ C3    serious   Two CLOSEs ahead of a SOURCE that reuses   Every pass for a CLOS
 C4    moderate  The narrowing to 16 bits had no overflow   Every narrowing shifts, then saturates and   ``directed`` (full scale), the
                 rule, so large sums changed sign           sets a flag. Only the final stage's          model's self-tests
                                                            rounding changes in the first late change.
-C5    moderate  A register access cut off by a core reset  Exactly one NOT_SERVED reply for the         ``reset_core`` (reset during a
+C5    moderate  A register access cut off by a core reset  Exactly one NOT_SERVED reply for the         ``ring`` (core reset during a
                 got no reply                               pending request. An interrupted write may    ring handshake)
                                                            or may not have taken effect.
-C6    serious   Lanes lost lc credits that arrived before  The engine returns a lane's initial lc       ``reset_core``, every run
-                their pipelined reset ended                credits only after that lane's first
-                                                           bc_credit after reset.
+C6    serious   Lanes lost lc credits that arrived before  The engine returns a lane's initial lc       ``directed`` (a released
+                their pipelined reset ended                credits only after that lane's first         receiver gets each result in
+                                                           bc_credit after reset.                       three consecutive beats)
 ===== ========= ========================================== ============================================ ===============================
