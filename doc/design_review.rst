@@ -13,10 +13,10 @@ First review
 ===== ========= ========================================== ============================================ ===============================
 id    severity  failing case                               fix                                          covered by
 ===== ========= ========================================== ============================================ ===============================
-R1    serious   SOURCE 7, CLOSE 3, SOURCE 8 with the last  Slot state follows the stream order. A CLOSE  ``directed`` (last update of a
-                update of slot 3 in SOURCE 7: the entry    covers only the SOURCEs ahead of it, and     slot in the last pair before
-                was held behind the pass and the lane      only later SOURCEs' entries wait for its     its CLOSE)
-                deadlocked                                 pass.
+R1    serious   SOURCE 7, CLOSE 3, SOURCE 8 with the last  Slot state follows the stream order. A       ``directed`` (last update of a
+                update of slot 3 in SOURCE 7: the entry    CLOSE covers only the SOURCEs ahead of it,   slot in the last pair before
+                was held behind the pass and the lane      and only later SOURCEs' entries wait for     its CLOSE)
+                deadlocked                                 its pass.
 R2    serious   A slot reused right after its CLOSE        The pass runs first in the window, entries   ``workload``, ``directed`` (16
                 waited for the multipole pass and cost a   of reopened slots issue last and wait only   and 18 entries on a reopened
                 box up to 1,024 cycles                     for the pass's last row.                     slot)
