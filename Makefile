@@ -13,8 +13,8 @@ SHELL := /bin/bash
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth floorplan place pictures ci-flow check-floorplan check-floorplan-bad pwt_lane.congestion \
   pwt_lane.pictures pwt_engine.congestion pwt_engine.pictures pwt_engine.power_sources \
-  pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.cts pwt_lane.hold pwt_lane.groute pwt_lane.route pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
-  pwt_engine.place
+  pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
+  pwt_engine.place pwt_engine.views handoff pwt_lane.handoff pwt_engine.handoff route-pictures layouts signoff
 
 STAMP = python3 flow/stamp.py
 LANE := build/pwt_lane
@@ -23,15 +23,21 @@ ENGINE := build/pwt_engine
 
 # Pictures come from OpenROAD's viewer, without a display
 VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+GDS_MERGE = klayout -zz -r flow/gds_merge.py
 picture_env = CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(wildcard $(LANE_VIEWS)/pwt_lane.lef)"
 
 help:
 	@echo "make synth | floorplan | place       both levels, up to that stage"
 	@echo "make pwt_lane.place                  one level"
-	@echo "make pwt_lane.views                  abstract and timing views of the placed lane"
+	@echo "make pwt_lane.views                  abstract, pin order, timing views and constraints of the routed lane"
 	@echo "make ci-flow                         lane through global placement, equivalence, floorplan check"
 	@echo "make check-floorplan                 both placed levels against the floorplan and scan targets"
 	@echo "make check-floorplan-bad             the check must find the faults of tests/cases"
+	@echo "make pwt_lane.gds | pwt_engine.gds   one level to its GDS, with every stage before"
+	@echo "make layouts                         both levels to GDS and their views"
+	@echo "make handoff                         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make route-pictures                  pictures of both routed levels"
+	@echo "make signoff                         both levels from the RTL, then their sign-off"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan
@@ -87,53 +93,12 @@ $(LANE)/place.def: $(LANE)/place.stamp
 	  RESULT_ODB=$(LANE)/place.odb RESULT_DEF=$@ REPORTS=$(LANE) \
 	  $(PNR) flow/detail_place.tcl > $(LANE)/place.log 2>&1
 
-pwt_lane.cts: $(LANE)/cts.def
-pwt_lane.hold: $(LANE)/hold.def
-
-$(LANE)/cts.stamp: $(LANE)/place.def FORCE
-	@$(STAMP) $@ $< flow/clock_tree.tcl flow/read_design.tcl $(LANE_SDC) constraints/ocv.sdc \
-	  --text "$(LANE_CLOCK_SETTINGS) $(LAYOUT_DONT_USE) $(LANE_SIGNAL_LAYERS) $(LANE_CLOCK_LAYERS)"
-$(LANE)/cts.def: $(LANE)/cts.stamp
-	@echo "clock tree of pwt_lane"
-	@$(layout_env) SDC=$(LANE_SDC) PLACE_ODB=$(LANE)/place.odb DONT_USE="$(LAYOUT_DONT_USE)" \
-	  SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) CLOCK_BUFFERS="$(LANE_CLOCK_BUFFERS)" \
-	  CLOCK_ROOT_BUFFER=$(LANE_CLOCK_ROOT_BUFFER) CLOCK_CLUSTER_SIZE=$(LANE_CLOCK_CLUSTER_SIZE) \
-	  CLOCK_MAX_SKEW=$(LANE_CLOCK_MAX_SKEW) SETUP_MARGIN=$(LANE_SETUP_MARGIN) \
-	  RESULT_ODB=$(LANE)/cts.odb RESULT_DEF=$@ REPORTS=$(LANE) \
-	  $(PNR) flow/clock_tree.tcl > $(LANE)/cts.log 2>&1
-
-$(LANE)/hold.stamp: $(LANE)/cts.def FORCE
-	@$(STAMP) $@ $< flow/hold.tcl flow/read_design.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/ocv.sdc \
-	  --text "$(LANE_HOLD_SETTINGS) $(LAYOUT_DONT_USE) $(LANE_SIGNAL_LAYERS) $(LANE_CLOCK_LAYERS)"
-$(LANE)/hold.def: $(LANE)/hold.stamp
-	@echo "hold repair of pwt_lane"
-	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" CTS_ODB=$(LANE)/cts.odb DONT_USE="$(LAYOUT_DONT_USE)" \
-	  MODE_SDCS="$(LANE_SHIFT_SDC) $(LANE_SDC)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
-	  HOLD_MARGIN=$(LANE_HOLD_MARGIN) SETUP_MARGIN=$(LANE_SETUP_MARGIN) \
-	  RESULT_ODB=$(LANE)/hold.odb RESULT_DEF=$@ REPORTS=$(LANE) \
-	  $(PNR) flow/hold.tcl > $(LANE)/hold.log 2>&1
-
-pwt_lane.groute: $(LANE)/groute.def
-pwt_lane.route: $(LANE)/route.def
-
-$(LANE)/groute.stamp: $(LANE)/hold.def FORCE
-	@$(STAMP) $@ $< flow/global_route.tcl flow/read_design.tcl $(LANE_SDC) constraints/ocv.sdc --text "$(LANE_ROUTE_SETTINGS)"
-$(LANE)/groute.def: $(LANE)/groute.stamp
-	@echo "global route of pwt_lane"
-	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" SDC=$(LANE_SDC) HOLD_ODB=$(LANE)/hold.odb \
-	  DONT_USE="$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
-	  ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$(LANE_ROUTE_SLACK_FLOOR) \
-	  RESULT_ODB=$(LANE)/groute.odb RESULT_DEF=$@ REPORTS=$(LANE) \
-	  $(PNR) flow/global_route.tcl > $(LANE)/groute.log 2>&1
-
-$(LANE)/route.stamp: $(LANE)/groute.def FORCE
-	@$(STAMP) $@ $< flow/detail_route.tcl --text "$(LANE_ROUTE_SETTINGS)"
-$(LANE)/route.def: $(LANE)/route.stamp
-	@echo "detailed route of pwt_lane"
-	@$(layout_env) FAST_LIBS="$(FAST_CELL_LIBS) $(MEMORY_LIBS)" SDC=$(LANE_SDC) GROUTE_ODB=$(LANE)/groute.odb \
-	  DONT_USE="$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
-	  ROUTE_ADJUSTMENT=$(LANE_ROUTE_ADJUSTMENT) RESULT_ODB=$(LANE)/route.odb RESULT_DEF=$@ REPORTS=$(LANE) \
-	  $(PNR) flow/detail_route.tcl > $(LANE)/route.log 2>&1
+# Layout tool inputs of the lane's stages from the clock tree on
+LANE_ENV = $(layout_env)
+LANE_FAST_LIBS = $(FAST_CELL_LIBS) $(MEMORY_LIBS)
+LANE_CLOCK_MEMORIES = $(MEMORIES)
+LANE_MACRO_LEFS = $(MEMORY_LEFS)
+LANE_GDS_LIBRARIES = $(CELL_GDS)
 
 # Congestion estimate and picture of the placed lane
 pwt_lane.congestion: $(LANE)/place.def
@@ -148,21 +113,29 @@ pwt_lane.pictures: $(LANE)/place.def
 	  PICTURE_LAYERS="M5 M6" $(VIEW) flow/picture.tcl >> $(LANE)/picture.log 2>&1
 	@python3 flow/place_stats.py $(LANE)/place.def --json $(LANE)/place_stats.json
 
-# Abstract and timing views of the placed lane, each corner in a session of its own
+# Abstract, pin order, timing views and constraints of the routed lane, each corner in a session of its own
 pwt_lane.views: $(LANE_VIEWS)/pwt_lane.lef
 
-$(LANE_VIEWS)/views.stamp: $(LANE)/place.def FORCE
-	@$(STAMP) $@ $< flow/lane_abstract.py flow/lane_views.tcl flow/read_design.tcl $(LANE_SDC) constraints/ocv.sdc
+$(LANE_VIEWS)/views.stamp: $(LANE)/final.def FORCE
+	@$(STAMP) $@ $< $(LANE)/final.spef flow/lane_abstract.py flow/pin_order.py flow/views.tcl flow/write_sdc.tcl \
+	  flow/read_design.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/ocv.sdc
 $(LANE_VIEWS)/pwt_lane.lef: $(LANE_VIEWS)/views.stamp
-	@python3 flow/lane_abstract.py $(LANE)/place.def $@
-	@for corner in slow fast typical; do \
+	@python3 flow/lane_abstract.py $(LANE)/final.def $@
+	@python3 flow/pin_order.py $(LANE)/final.def $(LANE_VIEWS)/pwt_lane.pins
+	@for corner in slow typical fast; do \
 	  echo "timing view of pwt_lane, $$corner corner"; \
 	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
-	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$$libs $(MEMORY_LIBS)" LANE_VIEW=1 SDC=$(LANE_SDC) \
-	    VIEW_ODB=$(LANE)/place.odb VIEW_CORNER=$$corner VIEW_LIB=$(LANE_VIEWS)/pwt_lane_$$corner.lib \
-	    $(PNR) flow/lane_views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$$libs $(MEMORY_LIBS)" \
+	    LANE_VIEW=1 SDC=$(LANE_SDC) VIEW_ODB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/final.spef VIEW_CELL=pwt_lane \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(LANE_VIEWS)/pwt_lane_$$corner.lib \
+	    $(PNR) flow/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
-$(LANE_VIEWS)/pwt_lane_slow.lib: $(LANE_VIEWS)/pwt_lane.lef ;
+	@for sdc in $(LANE_SDC) $(LANE_SHIFT_SDC); do \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SDC=$$sdc \
+	    VIEW_ODB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/final.spef VIEW_SDC=$(LANE_VIEWS)/$$(basename $$sdc) \
+	    $(PNR) flow/write_sdc.tcl > $(LANE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	done
+$(LANE_VIEWS)/pwt_lane_slow.lib $(LANE_VIEWS)/pwt_lane_typical.lib $(LANE_VIEWS)/pwt_lane_fast.lib: $(LANE_VIEWS)/pwt_lane.lef ;
 
 # ---------------------------------------------------------------- pwt_engine
 
@@ -219,6 +192,14 @@ $(ENGINE)/place.def: $(ENGINE)/place.stamp
 	  RESULT_ODB=$(ENGINE)/place.odb RESULT_DEF=$@ REPORTS=$(ENGINE) \
 	  $(PNR) flow/detail_place.tcl > $(ENGINE)/place.log 2>&1
 
+# Layout tool inputs of the engine's stages from the clock tree on: the lane by its views
+ENGINE_ENV = $(engine_layout_env)
+ENGINE_FAST_LIBS = $(FAST_CELL_LIBS) $(MEMORY_LIBS) $(LANE_VIEWS)/pwt_lane_fast.lib
+ENGINE_VIEW_FILES = $(LANE_VIEWS)/pwt_lane.lef $(LANE_VIEWS)/pwt_lane_slow.lib $(LANE_VIEWS)/pwt_lane_fast.lib
+ENGINE_CLOCK_MEMORIES =
+ENGINE_MACRO_LEFS = $(MEMORY_LEFS) $(LANE_VIEWS)/pwt_lane.lef
+ENGINE_GDS_LIBRARIES = $(CELL_GDS) $(LANE)/final.gds
+
 pwt_engine.congestion: $(ENGINE)/place.def
 	@$(engine_layout_env) CONGESTION_ODB=$(ENGINE)/place.odb SIGNAL_LAYERS=$(ENGINE_SIGNAL_LAYERS) CLOCK_LAYERS=$(ENGINE_CLOCK_LAYERS) REPORTS=$(ENGINE) \
 	  $(PNR) flow/congestion.tcl > $(ENGINE)/congestion.log 2>&1
@@ -232,6 +213,157 @@ pwt_engine.pictures: $(ENGINE)/place.def
 # Supply sources for the drop analysis, to be pasted into the engine's sign-off configuration
 pwt_engine.power_sources: $(ENGINE)/place.def flow/bump_sources.py
 	@python3 flow/bump_sources.py $(ENGINE)/place.def $(ENGINE)/power_sources.toml
+
+# ---------------------------------------------------------------- layout stages of both levels
+#
+# From the clock tree to the GDS the stages are the same at both levels: $(1) is the level, $(2) its build
+# folder and $(3) the prefix of its settings. Each stage saves a database and a DEF, and runs again only
+# when its stamp changes.
+
+define layout_stages
+$(1).cts: $(2)/cts.def
+$(1).hold: $(2)/hold.def
+$(1).groute: $(2)/groute.def
+$(1).route: $(2)/route.def
+$(1).eco: $(2)/eco.def
+$(1).final: $(2)/final.def
+$(1).gds: $(2)/final.gds
+
+$(2)/cts.stamp: $(2)/place.def FORCE
+	@$$(STAMP) $$@ $$< flow/clock_tree.tcl flow/read_design.tcl $$($(3)_SDC) constraints/ocv.sdc $$($(3)_VIEW_FILES) \
+	  --text "$$($(3)_CLOCK_SETTINGS) $$(LAYOUT_DONT_USE) $$($(3)_SIGNAL_LAYERS) $$($(3)_CLOCK_LAYERS)"
+$(2)/cts.def: $(2)/cts.stamp
+	@echo "clock tree of $(1)"
+	@$$($(3)_ENV) SDC=$$($(3)_SDC) PLACE_ODB=$(2)/place.odb DONT_USE="$$(LAYOUT_DONT_USE)" \
+	  SIGNAL_LAYERS=$$($(3)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(3)_CLOCK_LAYERS) CLOCK_BUFFERS="$$($(3)_CLOCK_BUFFERS)" \
+	  CLOCK_ROOT_BUFFER=$$($(3)_CLOCK_ROOT_BUFFER) CLOCK_CLUSTER_SIZE=$$($(3)_CLOCK_CLUSTER_SIZE) \
+	  CLOCK_MAX_SKEW=$$($(3)_CLOCK_MAX_SKEW) CLOCK_MEMORIES="$$($(3)_CLOCK_MEMORIES)" \
+	  CLOCK_MEMORY_BUFFER=$$($(3)_CLOCK_MEMORY_BUFFER) SETUP_MARGIN=$$($(3)_SETUP_MARGIN) \
+	  RESULT_ODB=$(2)/cts.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/clock_tree.tcl > $(2)/cts.log 2>&1
+
+$(2)/hold.stamp: $(2)/cts.def FORCE
+	@$$(STAMP) $$@ $$< flow/hold.tcl flow/read_design.tcl tools/layout_hooks.tcl $$($(3)_SDC) $$($(3)_SHIFT_SDC) constraints/ocv.sdc $$($(3)_VIEW_FILES) \
+	  --text "$$($(3)_HOLD_SETTINGS) $$(LAYOUT_DONT_USE) $$($(3)_SIGNAL_LAYERS) $$($(3)_CLOCK_LAYERS)"
+$(2)/hold.def: $(2)/hold.stamp
+	@echo "hold repair of $(1)"
+	@$$($(3)_ENV) FAST_LIBS="$$($(3)_FAST_LIBS)" CTS_ODB=$(2)/cts.odb DONT_USE="$$(LAYOUT_DONT_USE)" \
+	  MODE_SDCS="$$($(3)_SHIFT_SDC) $$($(3)_SDC)" SIGNAL_LAYERS=$$($(3)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(3)_CLOCK_LAYERS) \
+	  HOLD_MARGIN=$$($(3)_HOLD_MARGIN) SETUP_MARGIN=$$($(3)_SETUP_MARGIN) \
+	  RESULT_ODB=$(2)/hold.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/hold.tcl > $(2)/hold.log 2>&1
+
+$(2)/groute.stamp: $(2)/hold.def FORCE
+	@$$(STAMP) $$@ $$< flow/global_route.tcl flow/read_design.tcl $$($(3)_SDC) constraints/ocv.sdc --text "$$($(3)_ROUTE_SETTINGS)"
+$(2)/groute.def: $(2)/groute.stamp
+	@echo "global route of $(1)"
+	@$$($(3)_ENV) FAST_LIBS="$$($(3)_FAST_LIBS)" SDC=$$($(3)_SDC) HOLD_ODB=$(2)/hold.odb \
+	  DONT_USE="$$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$$($(3)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(3)_CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$$($(3)_ROUTE_ADJUSTMENT) ROUTE_SLACK_FLOOR=$$($(3)_ROUTE_SLACK_FLOOR) \
+	  RESULT_ODB=$(2)/groute.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/global_route.tcl > $(2)/groute.log 2>&1
+
+$(2)/route.stamp: $(2)/groute.def FORCE
+	@$$(STAMP) $$@ $$< flow/detail_route.tcl --text "$$($(3)_ROUTE_SETTINGS)"
+$(2)/route.def: $(2)/route.stamp
+	@echo "detailed route of $(1)"
+	@$$($(3)_ENV) FAST_LIBS="$$($(3)_FAST_LIBS)" SDC=$$($(3)_SDC) GROUTE_ODB=$(2)/groute.odb \
+	  DONT_USE="$$(LAYOUT_DONT_USE)" SIGNAL_LAYERS=$$($(3)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(3)_CLOCK_LAYERS) \
+	  ROUTE_ADJUSTMENT=$$($(3)_ROUTE_ADJUSTMENT) RESULT_ODB=$(2)/route.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/detail_route.tcl > $(2)/route.log 2>&1
+
+# The last timing misses are repaired on the routed database, with extracted parasitics
+$(2)/eco.stamp: $(2)/route.def FORCE
+	@$$(STAMP) $$@ $$< flow/eco.tcl flow/read_design.tcl tools/layout_hooks.tcl $$($(3)_SDC) $$($(3)_SHIFT_SDC) constraints/ocv.sdc \
+	  --text "$$($(3)_HOLD_SETTINGS) $$(LAYOUT_DONT_USE) $$($(3)_SIGNAL_LAYERS) $$($(3)_CLOCK_LAYERS)"
+$(2)/eco.def: $(2)/eco.stamp
+	@echo "repair of the routed $(1)"
+	@$$($(3)_ENV) FAST_LIBS="$$($(3)_FAST_LIBS)" ROUTE_ODB=$(2)/route.odb DONT_USE="$$(LAYOUT_DONT_USE)" \
+	  MODE_SDCS="$$($(3)_SHIFT_SDC) $$($(3)_SDC)" SIGNAL_LAYERS=$$($(3)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(3)_CLOCK_LAYERS) \
+	  HOLD_MARGIN=$$($(3)_HOLD_MARGIN) RESULT_ODB=$(2)/eco.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/eco.tcl > $(2)/eco.log 2>&1
+
+$(2)/final.stamp: $(2)/eco.def FORCE
+	@$$(STAMP) $$@ $$< flow/finish.tcl flow/read_design.tcl $$($(3)_SDC) $$($(3)_SHIFT_SDC) constraints/ocv.sdc \
+	  --text "$$(FILL_CELLS)"
+$(2)/final.def: $(2)/final.stamp
+	@echo "fill and final views of $(1)"
+	@$$($(3)_ENV) FAST_LIBS="$$($(3)_FAST_LIBS)" ROUTE_ODB=$(2)/eco.odb FILL_CELLS="$$(FILL_CELLS)" \
+	  MODE_SDCS="$$($(3)_SHIFT_SDC) $$($(3)_SDC)" RESULT_ODB=$(2)/final.odb RESULT_DEF=$$@ RESULT_NETLIST=$(2)/final.v \
+	  RESULT_SPEF=$(2)/final.spef REPORTS=$(2) \
+	  $$(PNR) flow/finish.tcl > $(2)/final.log 2>&1
+
+$(2)/final.gds: $(2)/final.def flow/gds_merge.py $$($(3)_GDS_LIBRARIES)
+	@echo "GDS of $(1)"
+	@$$(GDS_MERGE) -rd def=$$< -rd gds=$$@ -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $$($(3)_MACRO_LEFS)" \
+	  -rd libraries="$$($(3)_GDS_LIBRARIES)" -rd empty="$$(EMPTY_CELLS)" > $(2)/gds.log 2>&1
+endef
+
+$(eval $(call layout_stages,pwt_lane,$(LANE),LANE))
+$(eval $(call layout_stages,pwt_engine,$(ENGINE),ENGINE))
+
+# ---------------------------------------------------------------- hand-off views, pictures and sign-off
+
+ENGINE_VIEWS := $(ENGINE)/views
+HANDOFF := build/handoff
+
+# Abstract, timing views and constraints of the routed engine, each corner in a session of its own
+pwt_engine.views: $(ENGINE_VIEWS)/pwt_engine.lef
+
+$(ENGINE_VIEWS)/views.stamp: $(ENGINE)/final.def FORCE
+	@$(STAMP) $@ $< $(ENGINE)/final.spef $(ENGINE_VIEW_FILES) flow/views.tcl flow/write_sdc.tcl flow/read_design.tcl \
+	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+$(ENGINE_VIEWS)/pwt_engine.lef: $(ENGINE_VIEWS)/views.stamp
+	@for corner in slow typical fast; do \
+	  echo "timing view of pwt_engine, $$corner corner"; \
+	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(ENGINE_MACRO_LEFS)" SLOW_LIBS="$$libs $(MEMORY_LIBS) $(LANE_VIEWS)/pwt_lane_$$corner.lib" \
+	    ENGINE_VIEW=1 SDC=$(ENGINE_SDC) VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef VIEW_CELL=pwt_engine \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
+	    $(PNR) flow/views.tcl > $(ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
+	  $(engine_layout_env) SDC=$$sdc VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef \
+	    VIEW_SDC=$(ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	done
+
+# Every view that chip integration takes, by level: GDS, abstract, Liberty, netlist, parasitics, constraints
+handoff: layouts
+	@$(MAKE) --no-print-directory pwt_lane.handoff pwt_engine.handoff
+
+pwt_lane.handoff: $(LANE)/final.gds $(LANE_VIEWS)/pwt_lane.lef
+	@mkdir -p $(HANDOFF)/pwt_lane
+	@cp $(LANE)/final.gds $(HANDOFF)/pwt_lane/pwt_lane.gds
+	@cp $(LANE)/final.v $(HANDOFF)/pwt_lane/pwt_lane.v
+	@cp $(LANE)/final.spef $(HANDOFF)/pwt_lane/pwt_lane.spef
+	@cp $(LANE_VIEWS)/pwt_lane.lef $(LANE_VIEWS)/pwt_lane.pins $(LANE_VIEWS)/pwt_lane_*.lib $(LANE_VIEWS)/*.sdc $(HANDOFF)/pwt_lane/
+	@echo "hand-off views of pwt_lane in $(HANDOFF)/pwt_lane"
+
+pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef
+	@mkdir -p $(HANDOFF)/pwt_engine
+	@cp $(ENGINE)/final.gds $(HANDOFF)/pwt_engine/pwt_engine.gds
+	@cp $(ENGINE)/final.v $(HANDOFF)/pwt_engine/pwt_engine.v
+	@cp $(ENGINE)/final.spef $(HANDOFF)/pwt_engine/pwt_engine.spef
+	@cp $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine_*.lib $(ENGINE_VIEWS)/*.sdc $(HANDOFF)/pwt_engine/
+	@echo "hand-off views of pwt_engine in $(HANDOFF)/pwt_engine"
+
+# Pictures of both routed levels
+route-pictures: $(LANE)/final.def $(ENGINE)/final.def
+	@$(picture_env) PICTURE_DEF=$(LANE)/final.def PICTURE_PNG=$(LANE)/final.png PICTURE_RESOLUTION=0.4 \
+	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6" $(VIEW) flow/picture.tcl > $(LANE)/final_picture.log 2>&1
+	@$(picture_env) PICTURE_DEF=$(ENGINE)/final.def PICTURE_PNG=$(ENGINE)/final.png PICTURE_RESOLUTION=1.0 \
+	  PICTURE_LAYERS="M1 M2 M3 M4 M5 M6 M7" $(VIEW) flow/picture.tcl > $(ENGINE)/final_picture.log 2>&1
+	@echo "pictures in $(LANE)/final.png and $(ENGINE)/final.png"
+
+# Both levels from the RTL to GDS and their views, then sign-off of the lane and of the engine, one at a time.
+# The engine is made by a second call, so that its synthesis finds the lane's timing view.
+layouts:
+	@$(MAKE) --no-print-directory pwt_lane.gds pwt_lane.views
+	@$(MAKE) --no-print-directory pwt_engine.gds pwt_engine.views
+
+signoff: layouts
+	signoff run signoff/pwt_lane.toml --out build/signoff/pwt_lane -j $(THREADS)
+	signoff run signoff/pwt_engine.toml --out build/signoff/pwt_engine -j $(THREADS)
 
 # ---------------------------------------------------------------- continuous integration
 

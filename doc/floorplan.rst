@@ -13,7 +13,7 @@ and M9 carry power only.
 The scripts in ``flow/`` compute everything below from the synthesized
 netlist and the kit's LEF files, and find memories, lanes and ports by query
 (master and instance name, port prefix). Sizes given here are those of run
-``lane-04`` and ``engine-02`` in ``runs/``.
+``lane-07`` and ``engine-04`` in ``runs/``.
 
 Lane
 ----
@@ -26,16 +26,16 @@ standard cells (with every flop already a scan flop) and the memories over
 the core area. The core keeps 1.08 um (four rows) from the die edge.
 
 ================================== ================
-quantity                           lane-04
+quantity                           lane-07
 ================================== ================
-cells after synthesis              28,021
-standard-cell area, scan flops in  5,046 um2
+cells after synthesis              26,940
+standard-cell area, scan flops in  4,748 um2
 memory area (11 macros)            5,571 um2
-core area at 46%                   23,078 um2
-die                                188.784 x 125.820 um
+core area at 46%                   22,433 um2
+die                                185.760 x 123.930 um
 ================================== ================
 
-The die is the root of (w - 2.16)(w / 1.5 - 2.16) = 23,078 um2, with the
+The die is the root of (w - 2.16)(w / 1.5 - 2.16) = 22,433 um2, with the
 height rounded up to whole rows. The macro band needs at least 169.6 um of
 core width (three table pairs of 43.44 um, two gaps of 1.08 um, the bank
 group of 32.72 um and four halos), so a netlist under about 20,000 cells
@@ -44,10 +44,10 @@ would no longer set the width.
 Memories
 ~~~~~~~~
 
-All memory pins lie on one short edge, on M4. A table drawn unmirrored has its
-pins on the west; mirrored (MY) on the east. The band fills the north edge,
-so the rows under it stay whole and take the logic, and the pins of each pair
-face one channel.
+All memory pins lie on one edge, on M4, with the clock pins at its north end.
+A memory drawn unmirrored has its pins on the west; mirrored (MY) on the east.
+The band fills the north edge, so the rows under it stay whole and take the
+logic, and the pins of each table pair face one channel.
 
 ================= ======================== ============ ===========================================
 memories          place                    orientation  reason
@@ -56,22 +56,32 @@ memories          place                    orientation  reason
 ``u_conv1``                                             sits below them at the west end
 ``u_factor0`` to  north edge, next east,   MY, R0       each translator reads factor words every
 ``u_factor3``     pairs (0, 1) and (2, 3)               second cycle; translators sit below
-``u_bank0``,      east end, left column,   MY           the crossbar and accumulator update sit
-``u_bank1``       upper and lower                       below the bank columns
-``u_bank2``,      east end, right column,  R0
-``u_bank3``       upper and lower
+``u_bank0``,      east end, left column,   R0           pins face the accumulator update and the
+``u_bank1``       upper and lower                       crossbar in the west
+``u_bank2``,      east end, right column,  R0           pins face the channel between the
+``u_bank3``       upper and lower                       columns
 ``u_stage``       under the band between   MY           written by the conversion engine, read
                   the conversion and                    by both translators to its east
                   factor tables
 ================= ======================== ============ ===========================================
 
-Each table pair faces a 10 um pin channel, and the bank columns face a 16 um
-channel. The bank columns are 68.2 um tall against the band's 42 um, so they
-reach below the band. The channels hold no rows and a placement blockage, and
-every memory has a 1.08 um halo without rows, so hold buffers and other logic
-stay below the band, where about 60% of the row area is free after
-placement. Macros sit on the site grid in x and on the M4 track grid in y, so
-their pins are on track.
+Each table pair faces a 10 um pin channel, and the right bank column a 16 um
+channel between the columns. The left column turns its pins to the logic in
+the west. When both columns faced the channel, the update logic was still
+placed west of the left column, and 374 bank nets crossed that column on M6,
+the only horizontal layer over a memory, which overflowed global routing
+(run ``lane-06``). The bank columns are 71.5 um tall against the band's 42 um,
+so they reach below the band. The gap between the left banks is 4.32 um and
+holds no rows, a passage on M2 and M4 for the right column's buses.
+
+The channels hold no rows and a placement blockage, and every memory has a
+1.08 um halo without rows, so hold buffers and other logic stay below the
+band. Below the mouth of each channel a soft placement blockage 4.32 um high
+keeps the cells sparse where the channel's wires fan out. A strip of 0.6 um
+along the right column's pin edge carries no M3 or M5 routing: the wires
+that run down the channel had taken those tracks and left the pins no way in.
+Macros sit on the site grid in x and on the M4 track grid in y, so their pins
+are on track.
 
 The banks' write masks are tied high by the wrapper. Each memory gets one tie
 cell per constant value, placed at the foot of its pin edge and kept out of
@@ -87,12 +97,12 @@ pitch of 0.48 um. From west to east:
 =================== ======================================== =============
 group               ports                                    x (um)
 =================== ======================================== =============
-broadcast           ``bc_valid``, ``bc_first``,              6.2 to 68.6
+broadcast           ``bc_valid``, ``bc_first``,              4.6 to 67.0
                     ``bc_data[127:0]``, ``bc_credit``
-register bus, strap ``cfg_*``, ``lane_id``, ``clk`` in the   73.0 to 116.2
+register bus, strap ``cfg_*``, ``lane_id``, ``clk`` in the   71.5 to 114.7
 clock, reset, test  middle, ``rst_n``, ``scan_*``,
                     ``test_mode``
-contribution        ``lc_valid``, ``lc_data[127:0]``,        120.7 to 182.7
+contribution        ``lc_valid``, ``lc_data[127:0]``,        119.2 to 181.1
                     ``lc_credit``
 =================== ======================================== =============
 
@@ -171,9 +181,9 @@ period less setup uncertainty                         882
 ===================================================== ========
 
 With 620 ps to spare, each side gets about half of the period: 450 ps outside
-in ``func``, which leaves the lane 432 ps inside. In run ``lane-04`` the
-worst input used 55 ps of it (``lc_credit``) and the worst output 189 ps from
-the clock (``cfg_rdata[15]``).
+in ``func``, which leaves the lane 432 ps inside. In run ``lane-07`` the
+worst input used 64 ps of it (``lc_credit``, through its port buffer) and the
+worst output left 231 ps after the clock (``scan_out[0]``).
 
 ============= ==================== ==================== ===================
 mode          input delay (ps)     output delay (ps)    drive and load
@@ -193,15 +203,49 @@ no exception. ``scan_en`` and ``test_mode`` change only while the clocks stand
 still between shift and capture, so each mode holds them at its value by case
 analysis: 0 in ``func``, 1 in ``shift``.
 
+Clock tree
+~~~~~~~~~~
+
+The tree starts at the ``clk`` pin and is built of LVT buffers (BUFx4, BUFx8
+and BUFx12, a BUFx12 at the root), with at most 24 registers on a leaf and a
+skew limit of 40 ps. Its wires are priced at the resistance of M5, where the
+tree runs, instead of the platform's 51 ohm/um. Setup is repaired after the
+tree with the constraints read again, since the port budgets then count from
+the registers' mean arrival.
+
+The memories are kept off the tree while it is built, because the builder
+would give them a macro tree of their own, clocked apart from the flops. Each
+memory then gets a BUFx12 beside its clock pins, fed from the net above the
+register leaf nearest to them. Those pins lie at the far end of the pin
+channels, so the buffer moves one level up the tree while that brings the
+memory nearer the registers' mean arrival. With a copy of the leaf buffer at
+the leaf's level, the memories came 54 ps after the registers once the wires
+were extracted (run ``lane-06``), and each input needed that much more hold
+padding.
+
+========================================= ================
+figure at the slow corner, late derate    lane-07
+========================================= ================
+register clock pins                       205 to 236 ps, mean 219 ps
+memory clock pins                         194 to 222 ps, mean 206 ps
+========================================= ================
+
+Hold is repaired at the fast corner with both corners loaded, in ``shift``
+first and then in ``func``, with a margin of 5 ps. The flow repairs the
+routed lane once more with extracted parasitics (``flow/eco.tcl``).
+
 Views
 ~~~~~
 
 The engine uses the lane through an abstract: ``flow/lane_abstract.py``
-writes its LEF from the placed lane, with the signal pins on the south edge,
+writes its LEF from the routed lane, with the signal pins on the south edge,
 the M6 straps as supply pins, M1 to M4 blocked, M5 blocked above a 0.6 um
 strip along the pins, and M6 blocked everywhere but the straps, the reserved
-groups as obstructions of their own. The timing views are written one corner
-a session from the functional constraints without the input driver.
+groups as obstructions of their own. ``flow/pin_order.py`` writes the pin
+order (edge, position, pin, direction, layer). The timing views are written
+one corner a session from the functional constraints without the input
+driver, with the routed lane's extracted parasitics, so that they carry its
+clock insertion delay (211 ps at most at the slow corner in ``lane-07``).
 
 Engine
 ------
@@ -210,18 +254,18 @@ Outline
 ~~~~~~~
 
 ================================ ==============================================
-quantity                         engine-02
+quantity                         engine-04
 ================================ ==============================================
-lane                             188.784 x 125.820 um
+lane                             185.760 x 123.930 um
 channel between lanes of a row   11.664 um (columns on a 0.432 um grid)
 west and east edge strips        6.48 um
 spine                            32.672 um
-die                              603.072 x 286.470 um
+die                              594.000 x 282.690 um
 ================================ ==============================================
 
-The width is 2 x 6.48 + 3 x 188.784 + 2 x 11.664 and the height is the two
-rows, the spine and the core margins, rounded to rows. With the planned lane
-of 176 x 117 um it comes to the planned 565 x 270 um.
+The width is 2 x 6.48 + 3 x 185.760 + 2 x 11.664, rounded up to 0.432 um, and
+the height is the two rows, the spine and the core margins, rounded to rows.
+With the planned lane of 176 x 117 um it comes to the planned 565 x 270 um.
 
 The lane columns stand on a 0.432 um grid, which is a whole number of sites
 and of M5 tracks, so that the lanes' pins stay on the engine's tracks. The
@@ -259,7 +303,7 @@ The engine is fed from the chip's bumps: each rail's bumps on a 50 um grid,
 VDD from (25, 25) um and VSS from (50, 50) um, each 16 um pad feeding the M9
 straps of its rail under it. ``make pwt_engine.power_sources`` writes one
 source point on each such strap into ``build/pwt_engine/power_sources.toml``
-(144 VDD and 110 VSS points in ``engine-02``), as the ``[power]`` sources of
+(120 VDD and 110 VSS points in ``engine-04``), as the ``[power]`` sources of
 the engine's sign-off configuration.
 
 Engine clocking
@@ -276,7 +320,7 @@ ports                     clock  func (ps)      shift (ps)
 ``le_*``                  clk    455            4000
 ``ring_in_*``,            ring   4000           4000
 ``ring_out_*``
-``scan_in``, ``scan_out`` clk    0              4000
+``scan_in``, ``scan_out`` clk    450            4000
 ``rst_n``, ``ring_rst_n`` both   bound of 909   4000
 ========================= ====== ============== ================================
 
@@ -290,9 +334,17 @@ Exceptions, each with its reason in the constraints:
   ``func``, reach only their synchronizers: the same bound and no hold check.
   In ``shift``, ``test_mode`` bypasses the synchronizers, so both resets are
   timed inputs.
-- The chain pins get the whole period in ``func``, since the tester uses
-  them only in ``shift``.
+- The chain pins get half the period in ``func``, the lane ports' budget,
+  since the tester uses them only in ``shift``.
 
 The engine has four core chains (``scan_in[24]`` to ``[27]``) and one ring
 chain (``scan_in[28]``); bits 0 to 23 pass to the lanes, lane i chain c on
 bit 4i + c. No chain ends on the first stage of a synchronizer.
+
+The engine's tree is built like the lane's. The lanes' clock pins are sinks
+whose views carry the lanes' own insertion delay, so the builder delays the
+engine's registers by about that much and balances them to the lanes'
+registers. In ``engine-04`` the engine's registers see the clock 497 to 532 ps
+after the pin (mean 518 ps) at the slow corner, and the lanes' pins 278 to
+296 ps, which with the lane's own 205 to 236 ps puts the lanes' registers
+within about 30 ps of the engine's mean.

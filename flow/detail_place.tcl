@@ -7,9 +7,15 @@ source $platform/setRC.tcl
 set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
-# The scan enable tree comes from the electrical repair
+# Every switching port gets a buffer of its own
+buffer_ports
+
+# The test controls are constant by case analysis, and the electrical repair leaves such nets as they
+# are. It runs with them free, so that scan_en and test_mode get buffer trees like any other net.
+unset_case_analysis [get_ports -quiet {scan_en test_mode}]
 estimate_parasitics -placement
 repair_design
+read_sdc $::env(SDC)
 repair_timing -setup
 detailed_placement
 improve_placement

@@ -78,6 +78,15 @@ foreach box $reserved_tracks {
   odb::dbObstruction_create $block $m6 [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 }
 
+# Routing keep-outs beside memory pins
+if {[info exists routing_keepouts]} {
+  foreach keepout $routing_keepouts {
+    lassign $keepout layer box
+    lassign $box x0 y0 x1 y1
+    odb::dbObstruction_create $block [$tech findLayer $layer] [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+}
+
 # Pins
 foreach place $pin_places {
   lassign $place name layer x y width height
@@ -91,6 +100,11 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Channels and halos also keep global placement out, not only legalization
 foreach box [concat $channels $halos] {
   create_blockage -region $box
+}
+if {[info exists mouths]} {
+  foreach box $mouths {
+    create_blockage -region $box -soft
+  }
 }
 
 # Power grid

@@ -22,9 +22,12 @@ HALO = setting("LANE_MACRO_HALO", 1.08)
 PAIR_CHANNEL = setting("LANE_PAIR_CHANNEL", 10.0)
 BANK_CHANNEL = setting("LANE_BANK_CHANNEL", 16.0)
 PAIR_GAP = setting("LANE_PAIR_GAP", 1.08)
+BANK_GAP = setting("LANE_BANK_GAP", 0.96)
 FIXED_WIDTH = setting("LANE_WIDTH", 0.0)
 
 PIN_WIDTH = 0.024
+PIN_ACCESS = 0.6
+MOUTH = 4.32
 PIN_LENGTH = 0.432
 
 TABLE = "fakeram_256x64"
@@ -82,16 +85,20 @@ def place_band(core, sizes):
         x = snap(east_x + table_w + PAIR_GAP, SITE, "up")
     band_east = x - PAIR_GAP
 
-    # Target-sum banks: two facing columns of two at the east end, reaching below the band
+    # Target-sum banks: two columns of two at the east end, reaching below the band. The left column
+    # turns its pins to the logic in the west, the right one to the channel between the columns.
     right = snap(x1 - bank_w, SITE, "down")
     left = snap(right - BANK_CHANNEL - bank_w, SITE, "down")
     upper = snap(y1 - bank_h, M4_PITCH, "down")
-    lower = snap(upper - 0.96 - bank_h, M4_PITCH, "down")
-    placed.append((BANK, "u_bank0", left, upper, "MY"))
-    placed.append((BANK, "u_bank1", left, lower, "MY"))
+    lower = snap(upper - BANK_GAP - bank_h, M4_PITCH, "down")
+    placed.append((BANK, "u_bank0", left, upper, "R0"))
+    placed.append((BANK, "u_bank1", left, lower, "R0"))
     placed.append((BANK, "u_bank2", right, upper, "R0"))
     placed.append((BANK, "u_bank3", right, lower, "R0"))
     channels.append((left + bank_w, lower - HALO, right, y1))
+    # Wires that run down the channel took the vertical tracks next to the right column's pins and left
+    # the pins no way in, so M3 and M5 keep a strip clear along that edge
+    keepouts = [(layer, (right - PIN_ACCESS, lower, right, upper + bank_h)) for layer in ("M3", "M5")]
     if left - band_east < 2 * HALO:
         raise SystemExit(f"lane_floorplan: the band needs {band_east + 2 * BANK_CHANNEL:.1f} um of a {x1 - x0:.1f} um core")
 
@@ -99,7 +106,13 @@ def place_band(core, sizes):
     stage_x = snap(x0 + 2 * table_w + PAIR_CHANNEL + PAIR_GAP - stage_w / 2, SITE, "nearest")
     stage_y = snap(top - 2 * HALO - stage_h, M4_PITCH, "down")
     placed.append((STAGE, "u_stage", stage_x, stage_y, "MY"))
-    return placed, channels, top
+    # Below each channel the wires fan out to the logic, so the placer keeps the cells there sparse
+    mouths = [(cx0 - HALO, max(y0, cy0 - MOUTH), cx1 + HALO, cy0) for cx0, cy0, cx1, _ in channels]
+
+    # The right column's buses cross the left one, where M6 is the only horizontal layer, so the gap
+    # between the left banks is a passage that gives them M2 and M4 as well
+    channels.append((left - HALO, lower + bank_h, left + bank_w, upper))
+    return placed, channels, keepouts, mouths, top
 
 
 
@@ -193,7 +206,7 @@ def main():
     die = (0.0, 0.0, width, height)
     core = (CORE_MARGIN, CORE_MARGIN, snap(width - CORE_MARGIN, SITE, "down"), round(height - CORE_MARGIN, 4))
 
-    placed, channels, band_bottom = place_band(core, sizes)
+    placed, channels, keepouts, mouths, band_bottom = place_band(core, sizes)
     reserved = reservation(die)
     vdd, vss = strap_offsets()
     pins, pitch = place_pins(pin_groups(port_bits(ports)), die)
@@ -225,6 +238,14 @@ def main():
         out.write("set halos {\n")
         for box in halos(placed, sizes, core):
             out.write(f"  {tcl_list(f'{v:.3f}' for v in box)}\n")
+        out.write("}\n")
+        out.write("set mouths {\n")
+        for box in mouths:
+            out.write(f"  {tcl_list(f'{v:.3f}' for v in box)}\n")
+        out.write("}\n")
+        out.write("set routing_keepouts {\n")
+        for layer, box in keepouts:
+            out.write(f"  {{{layer} {tcl_list(f'{v:.3f}' for v in box)}}}\n")
         out.write("}\n")
         out.write("set reserved_tracks {\n")
         for box in reserved:

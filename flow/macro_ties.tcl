@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
   dict for {value iterms} $groups {
     set name "[$inst getName]_tie$value"
     set tie [odb::dbInst_create $block [dict get $tie_masters $value] $name]
-    set net [odb::dbNet_create $block $name]
+    set net [odb::dbNet_create $block "${name}_net"]
     [lindex [$tie getITerms] [lsearch -exact [lmap i [$tie getITerms] {[$i getMTerm] getName}] [expr {$value ? "H" : "L"}]]] connect $net
     foreach iterm $iterms {
       $iterm disconnect

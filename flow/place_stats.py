@@ -20,12 +20,14 @@ units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
 die = [int(v) / units for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
 body = re.search(r"^COMPONENTS\s+\d+\s*;(.*?)^END COMPONENTS", text, re.S | re.M).group(1)
 
-counts = {"cells": 0, "taps": 0, "macros": 0, "flops": 0, "slvt": 0, "buffers": 0}
-area = {"cells": 0.0, "taps": 0.0, "macros": 0.0}
+counts = {"cells": 0, "taps": 0, "fill": 0, "macros": 0, "flops": 0, "slvt": 0, "buffers": 0}
+area = {"cells": 0.0, "taps": 0.0, "fill": 0.0, "macros": 0.0}
 for name, master in re.findall(r"^\s*-\s+(\S+)\s+(\S+)", body, re.M):
     width, height = sizes[master]
     if master.startswith("TAPCELL"):
         kind = "taps"
+    elif master.startswith(("FILLER", "DECAP")):
+        kind = "fill"
     elif master.startswith(("fakeram", "fakeregfile", "pwt_lane")):
         kind = "macros"
     else:

@@ -2,11 +2,14 @@ Runs
 ====
 
 One line for each layout run that decided something. Times are in ps at the
-slow corner with derates and uncertainty, before the clock tree (ideal clocks),
-so hold is not yet judged. Overflow is the number of global-route edges over
-the adjusted capacity in the congestion estimate of the placed level. DRC waits
-for detailed routing. Memory views are typical-only, so every slack here is an
-estimate. Pictures are those of the runs named.
+slow corner (setup) and the fast corner (hold) with derates and uncertainty,
+from the layout tool's own timing: before the clock tree with ideal clocks,
+after routing with its extracted parasitics. Overflow is the number of
+global-route edges over the adjusted capacity, in the congestion estimate of
+a placed level or in the global route of a routed one. DRC is the detailed
+router's count. Memory views are typical-only, so every slack here is an
+estimate. Pictures are those of the runs named, and the sign-off runs have
+records of their own (``signoff-*.rst``).
 
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 run         stage reached     WNS    TNS   hold  overflow DRC   area          note
@@ -22,4 +25,16 @@ ci-01       global placement  --     --    --    --       --    188.8 x 125.8 eq
                                                                                then passed
 engine-01   placed            -5.0   -5.0  --    7        --    603.1 x 286.5 chain pin in func mode
 engine-02   placed            +66.6  0     --    2        --    603.1 x 286.5 ``engine-02-place.png``
+lane-05     hold repair       +14.5  0     +5.3  --       --    183.2 x 122.0 one translator, 28,682
+                                                                               cells; two give 33,524
+lane-06     routed            +5.4   0     +5.6  2        0     183.2 x 122.0 left bank column faces
+                                                                               west, pin strip for the
+                                                                               right one
+engine-03   routed            +10.9  0     +10.2 1        0     586.2 x 278.9 31,645 cells, hold padding
+lane-07     routed            +25.0  0     +5.1  0        0     185.8 x 123.9 FAx1 out, memory clocks
+engine-04   routed            +26.6  0     +5.1  2        0     594.0 x 282.7 21,506 cells
+lane-08     routed            +31.8  0     +4.9  0        0     185.8 x 123.9 test controls buffered;
+                                                                               ``lane-08-route.png``
+engine-05   routed            +9.7   0     +5.1  2        0     594.0 x 282.7 22,608 cells;
+                                                                               ``engine-05-route.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================

@@ -25,9 +25,11 @@ LANE = {
     "top_layer": 6,
     "chains": 4,
     "groups": ("bc_", None, "lc_"),
-    "pairs": [("u_conv0", "u_conv1"), ("u_factor0", "u_factor1"), ("u_factor2", "u_factor3"),
-              ("u_bank0", "u_bank2"), ("u_bank1", "u_bank3")],
-    "pair_channel": {"fakeram_256x64": 10.0, "fakeregfile_128x64": 16.0},
+    "pairs": [("u_conv0", "u_conv1"), ("u_factor0", "u_factor1"), ("u_factor2", "u_factor3")],
+    "pair_channel": {"fakeram_256x64": 10.0},
+    # Bank columns, west and east: the west column turns its pins to the logic, the east one to the channel
+    "columns": [("u_bank0", "u_bank2"), ("u_bank1", "u_bank3")],
+    "column_channel": 16.0,
     "halo": 1.0,
 }
 
@@ -250,6 +252,19 @@ def main():
             wanted = targets["pair_channel"][mw[0]]
             if abs(channel - wanted) > 0.6:
                 failures.append(f"channel between {west} and {east} is {channel:.2f} um, not {wanted} um")
+            keepouts.append((f"channel {west}-{east}", (bw[2], min(bw[1], be[1]), be[0], max(bw[3], be[3]))))
+        for west, east in targets["columns"]:
+            found_west, found_east = find(macros, west), find(macros, east)
+            if len(found_west) != 1 or len(found_east) != 1:
+                failures.append(f"bank column pair {west} and {east} not found")
+                continue
+            mw, me = macros[found_west[0]], macros[found_east[0]]
+            if mw[3] != "N" or me[3] != "N":
+                failures.append(f"banks {west} ({mw[3]}) and {east} ({me[3]}) do not turn their pins west (N, N)")
+            bw, be = footprint(mw, sizes), footprint(me, sizes)
+            channel = be[0] - bw[2]
+            if abs(channel - targets["column_channel"]) > 0.6:
+                failures.append(f"channel between {west} and {east} is {channel:.2f} um, not {targets['column_channel']} um")
             keepouts.append((f"channel {west}-{east}", (bw[2], min(bw[1], be[1]), be[0], max(bw[3], be[3]))))
         stage = find(macros, "u_stage")
         band_bottom = min((b[1] for n, b in placed_macros if macros[n][0] == "fakeram_256x64"), default=None)

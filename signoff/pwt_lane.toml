@@ -27,6 +27,12 @@ model = ["rtl/macros/fakeregfile_128x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/macros/fakeregfile_64x64.v"]
 
+# The lane has no reset synchronizer for test_mode to bypass, and its clock gates take scan_en
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the lane keeps the test_mode port of the engine's lane interface, and nothing in it needs the signal"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

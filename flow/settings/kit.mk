@@ -21,7 +21,15 @@ CELL_LEFS := $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 MEMORY_LEFS := $(foreach memory,$(MEMORIES),$(PLATFORM)/lef/$(memory).lef)
 
 # Cells kept out: the platform's smallest sizes (routing), clock gates other than the RTL's own,
-# negative-edge flops, RVT, and DFFHQx4, which has no scan twin
-DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFL* SDFL* DFFHQx4* *_ASAP7_75t_R
+# negative-edge flops, RVT, and DFFHQx4, which has no scan twin. The router put the V1 cuts on FAx1's
+# stacked input stripes closer than the deck's corner rule (V1.S.2), 887 times in one lane.
+DONT_USE_COMMON := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFL* SDFL* DFFHQx4* *_ASAP7_75t_R FAx1*
 SYNTH_DONT_USE := $(DONT_USE_COMMON) SDF*
 LAYOUT_DONT_USE := $(DONT_USE_COMMON) DFFHQN*
+
+# Fill and the GDS of the kit's cells; the memories have no GDS and stay empty cells
+FILL_CELLS := FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
+CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
+  $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
+EMPTY_CELLS := fake.*

@@ -1,0 +1,17 @@
+name,figure,value
+pwt_lane,bench_box_interval_cycles,2048
+pwt_lane,bench_steady_end_ns,66936
+pwt_lane,bench_steady_start_ns,46459
+pwt_lane,bench_translators,1
+pwt_lane,cell_area_um2,5140.86
+pwt_lane,core_area_um2,22357
+pwt_lane,die_area_um2,23021.2
+pwt_lane,excepted_endpoints,0
+pwt_lane,exceptions,4
+pwt_lane,hold_slack_ns,0.002678
+pwt_lane,period_ns,0.909
+pwt_lane,power_mw,89.0769
+pwt_lane,setup_slack_ns,0.038007
+pwt_lane,synth_cells,26940
+pwt_lane,timed_endpoints,29128
+pwt_lane,wire_length_um,224690
