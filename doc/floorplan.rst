@@ -293,8 +293,10 @@ Power grid
 
 The engine's own cells have M1 and M2 rails, M5 straps and M6 straps at the
 same heights as the upper lanes' straps, which are free tracks in both rows.
-Over everything lies a mesh of M7 (0.544 um, 10.8 um pitch, vertical), M8
-and M9 (1.6 um, 10 um pitch). The M7 straps cross every lane's M6 straps and
+Over everything lies a mesh of M7 (0.544 um, 5.4 um pitch, vertical), M8
+and M9 (2.0 um, their widest, at a 10 um pitch). The lanes draw about 0.53 W
+over 0.17 mm2, twice the density at which a mesh of 1.6 um straps held a
+drop of 2% (run ``signoff-engine-02``). The M7 straps cross every lane's M6 straps and
 join them with vias, which land on the straps alone and so never in a
 reserved group. Vias above M6 use the kit's cut spacing (0.078 um pitch for
 V6, 0.114 um for V8).
@@ -348,3 +350,10 @@ registers. In ``engine-04`` the engine's registers see the clock 497 to 532 ps
 after the pin (mean 518 ps) at the slow corner, and the lanes' pins 278 to
 296 ps, which with the lane's own 205 to 236 ps puts the lanes' registers
 within about 30 ps of the engine's mean.
+
+The balance holds at the slow corner only. At the fast corner the engine's
+tree shrinks to about 0.63 of its length and the lanes' to about 0.5, so the
+lanes' registers come some 78 ps before the merge FIFOs' registers, and the
+contribution paths need hold padding. The engine's hold repair keeps 12 ps in
+hand, where the lane keeps 5 ps: with 5 ps these paths missed by 5.5 ps at
+sign-off (run ``signoff-engine-02``).

@@ -37,4 +37,6 @@ lane-08     routed            +31.8  0     +4.9  0        0     185.8 x 123.9 te
                                                                                ``lane-08-route.png``
 engine-05   routed            +9.7   0     +5.1  2        0     594.0 x 282.7 22,608 cells;
                                                                                ``engine-05-route.png``
+engine-06   routed            +3.4   0     +12.1 1        0     594.0 x 282.7 hold margin 12 ps, heavier
+                                                                               M7 to M9 mesh
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================

@@ -32,8 +32,9 @@ ENGINE_SETUP_MARGIN := 10
 ENGINE_CLOCK_SETTINGS := $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) $(ENGINE_CLOCK_MEMORY_BUFFER) $(ENGINE_CLOCK_CLUSTER_SIZE) \
   $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_SETUP_MARGIN)
 
-# Hold: fast corner, every mode
-ENGINE_HOLD_MARGIN := 5
+# Hold: fast corner, every mode. The lanes' paths into the merge FIFOs met the 5 ps margin in the flow
+# and missed by 5.5 ps at sign-off (signoff-engine-02), so the engine keeps 12 ps in hand.
+ENGINE_HOLD_MARGIN := 12
 ENGINE_HOLD_SETTINGS := $(ENGINE_HOLD_MARGIN) $(ENGINE_SETUP_MARGIN)
 
 # Routing: signals on M2 to M7, detailed routing only from a global route with a free track on every edge
