@@ -294,19 +294,43 @@ Power grid
 The engine's own cells have M1 and M2 rails, M5 straps and M6 straps at the
 same heights as the upper lanes' straps, which are free tracks in both rows.
 Over everything lies a mesh of M7 (0.544 um, 5.4 um pitch, vertical), M8
-and M9 (2.0 um, their widest, at a 10 um pitch). The lanes draw about 0.53 W
-over 0.17 mm2, twice the density at which a mesh of 1.6 um straps held a
-drop of 2% (run ``signoff-engine-02``). The M7 straps cross every lane's M6 straps and
-join them with vias, which land on the straps alone and so never in a
-reserved group. Vias above M6 use the kit's cut spacing (0.078 um pitch for
+(horizontal) and M9 (vertical). M8 and M9 carry no signals, so their straps
+are 2.0 um wide, the layers' widest, at a 6 um pitch for each rail, the
+closest that the wide-metal spacing of 1.0 um allows. The lanes draw about
+0.53 W over 0.17 mm2, twice the density at which a mesh of 1.6 um straps held
+a drop of 2% (run ``signoff-engine-02``). The M7 straps cross every lane's M6
+straps and join them with vias, which land on the straps alone and so never in
+a reserved group. Vias above M6 use the kit's cut spacing (0.078 um pitch for
 V6, 0.114 um for V8).
 
 The engine is fed from the chip's bumps: each rail's bumps on a 50 um grid,
-VDD from (25, 25) um and VSS from (50, 50) um, each 16 um pad feeding the M9
-straps of its rail under it. ``make pwt_engine.power_sources`` writes one
-source point on each such strap into ``build/pwt_engine/power_sources.toml``
-(120 VDD and 110 VSS points in ``engine-04``), as the ``[power]`` sources of
-the engine's sign-off configuration.
+the two rails 25 um apart in x and in y, each 16 um pad feeding the M9 straps
+of its rail under it. The engine sits on the array with the bump rows and
+columns centred on its die, so that opposite edges have the same margin: the
+first VDD bump at (9.5, 16.345) um and the first VSS bump 25 um further in x
+and y. Chip integration keeps that phase. With the array started at (25, 25)
+um instead, the last VDD row lay 57 um below the upper lanes' top edge, and
+the drop there was twice that at the lower lanes (3.99% against 1.7%, the
+project's own check on ``engine-06``). A pad meets each strap under it along
+its whole 16 um, so ``make pwt_engine.power_sources`` writes a source point
+every 2 um along each such strap into
+``build/pwt_engine/power_sources.toml`` (1,728 VDD and 1,440 VSS points in
+``engine-07``), as the ``[power]`` sources of the engine's sign-off
+configuration.
+
+=========================== ========== ========== ==========================
+grid and sources            VDD drop   VSS drop   run
+=========================== ========== ========== ==========================
+M8, M9 at 10 um, array at   3.99%      4.48%      own check on ``engine-06``
+(25, 25) um
+M8, M9 at 10 um, array      1.31%      2.26%      own check on ``engine-06``
+centred
+M8, M9 at 6 um, array       0.97%      1.42%      own check on ``engine-07``
+centred
+=========================== ========== ========== ==========================
+
+The figures come from ``scripts/ir_spread.py`` (``make check-ir``), which
+draws each lane's power along its M6 supply straps (``doc/checks.rst``).
 
 Engine clocking
 ~~~~~~~~~~~~~~~

@@ -1,18 +1,27 @@
 #!/usr/bin/env python3
 """Supply sources of the engine for the drop analysis, from the chip's bump array.
 
-Each rail's bumps stand on a 50 um grid, the two rails 25 um apart in x and y. A bump's 16 um
-pad feeds every M9 strap of its rail that runs under it, so each such strap gets one source
-point at the pad's centre line. The result is the [power] sources of the sign-off configuration.
+Each rail's bumps stand on a 50 um grid, the two rails 25 um apart in x and y. The engine sits
+on the array with the bump rows and columns centred on its die, the same margin at opposite
+edges (doc/floorplan.rst, Power grid); chip integration keeps that phase. A bump's 16 um pad
+feeds every M9 strap of its rail that runs under it over the pad's whole length, so each such
+strap gets a source point every 2 um along the pad. The result is the [power] sources of the
+sign-off configuration.
 """
 
 import argparse
 import re
 
 PITCH = 50.0
-OFFSET = 25.0
 PAD = 16.0
-RAILS = {"VDD": (OFFSET, OFFSET), "VSS": (OFFSET + PITCH / 2, OFFSET + PITCH / 2)}
+CONTACT_STEP = 2.0
+RAILS = ("VDD", "VSS")
+
+
+def first_bump(low, high):
+    """Centre of the first bump row or column: the rows of both rails, 25 um apart, centred."""
+    rows = int((high - low - PAD) // (PITCH / 2)) + 1
+    return low + (high - low - (rows - 1) * PITCH / 2) / 2
 
 
 def m9_straps(path):
@@ -45,9 +54,14 @@ def main():
 
     die, straps = m9_straps(args.def_path)
     x_low, y_low, x_high, y_high = die
-    lines = ["# Bumps of the chip's array over the engine: one point on each M9 strap under a 16 um pad",
+    lines = ["# Bumps of the chip's array over the engine: a point every 2 um on each M9 strap under a 16 um pad",
              f"# Written by flow/bump_sources.py from {args.def_path}", "[power]"]
-    for rail, (first_x, first_y) in RAILS.items():
+    start_x = first_bump(x_low, x_high)
+    start_y = first_bump(y_low, y_high)
+    lines.insert(2, f"# First VDD bump at ({start_x:.3f}, {start_y:.3f}) um, VSS 25 um further in x and y")
+    for index, rail in enumerate(RAILS):
+        first_x = start_x + index * PITCH / 2
+        first_y = start_y + index * PITCH / 2
         points = []
         y = first_y
         while y + PAD / 2 <= y_high:
@@ -55,8 +69,11 @@ def main():
             while x + PAD / 2 <= x_high:
                 if x - PAD / 2 >= x_low and y - PAD / 2 >= y_low:
                     for left, right, bottom, top in straps[rail]:
-                        if left < x + PAD / 2 and right > x - PAD / 2 and bottom <= y <= top:
-                            points.append(("M9", round((left + right) / 2, 3), round(y, 3)))
+                        if left < x + PAD / 2 and right > x - PAD / 2 and bottom <= y - PAD / 2 and y + PAD / 2 <= top:
+                            steps = int(PAD / CONTACT_STEP)
+                            for step in range(steps):
+                                contact = y - PAD / 2 + (step + 0.5) * CONTACT_STEP
+                                points.append(("M9", round((left + right) / 2, 3), round(contact, 3)))
                 x += PITCH
             y += PITCH
         if not points:

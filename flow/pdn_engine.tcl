@@ -17,10 +17,11 @@ add_pdn_stripe -grid engine -layer M2 -width 0.018 -pitch 0.54 -offset 0 -follow
 add_pdn_stripe -grid engine -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid engine -layer M6 -width $m6_width -spacing $m6_spacing -pitch $m6_period -offset $m6_offset
 # The six lanes draw 0.54 W over 0.17 mm2, twice the density that a 1.6 um mesh held to 2% of drop,
-# so M7 runs at half the pitch and M8 and M9 at their widest, 2.0 um
+# so M7 runs at half the pitch, and M8 and M9, which carry no signals, at their widest (2.0 um) and
+# at the closest pitch that the wide-metal spacing (1.0 um) allows
 add_pdn_stripe -grid engine -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0
-add_pdn_stripe -grid engine -layer M8 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
-add_pdn_stripe -grid engine -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid engine -layer M8 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
+add_pdn_stripe -grid engine -layer M9 -width 2.0 -spacing 1.0 -pitch 6.0 -offset 2.0
 add_pdn_connect -grid engine -layers {M1 M2}
 add_pdn_connect -grid engine -layers {M2 M5}
 add_pdn_connect -grid engine -layers {M5 M6}
