@@ -34,7 +34,7 @@ ci: model check-floorplan-bad check-bad
 
 include tools/checks.mk
 
-.PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-bad
+.PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir check-ir-bad check-bad
 
 CHECKS := build/checks
 
@@ -59,7 +59,7 @@ flat_inputs = --top-netlist $(CHECK_ENGINE_NETLIST) --block-netlist $(CHECK_LANE
   --top-spef $(CHECK_ENGINE_SPEF) --block-spef $(CHECK_LANE_SPEF) --stage $(CHECK_STAGE) \
   --slow-libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" --fast-libs "$(FAST_CELL_LIBS) $(MEMORY_LIBS)"
 
-checks: check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6
+checks: check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir
 
 check-placed:
 	@mkdir -p $(CHECKS)/pwt_lane $(CHECKS)/pwt_engine
@@ -90,6 +90,25 @@ check-cell-mix:
 check-m6:
 	@python3 scripts/m6_reservation.py --lane-def $(CHECK_LANE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
 	  --lane-lef $(LANE)/views/pwt_lane.lef
+
+# The engine's share of the static drop with each lane's power drawn along its supply straps
+IR_CONFIG ?= signoff/pwt_engine.toml
+IR_ODB ?= $(ENGINE)/final.odb
+ir_inputs = --odb $(IR_ODB) --engine-def $(ENGINE)/final.def --lane-def $(CHECK_LANE_DEF) \
+  --lane-lef $(LANE)/views/pwt_lane.lef --memory-lefs "$(MEMORY_LEFS)" --lane-report build/signoff/pwt_lane/report.json \
+  --config $(IR_CONFIG) --limits signoff/pwt_engine.limits.toml --lane-limits signoff/pwt_lane.limits.toml \
+  --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS) $(LANE)/views/pwt_lane_typical.lib" --sdc constraints/pwt_engine.func.sdc \
+  --rc $(PLATFORM)/setRC.tcl
+check-ir:
+	@$(check_tools) python3 scripts/ir_spread.py $(ir_inputs) --out $(CHECKS)/ir_spread
+
+# Its faulty input needs the engine's layout, so it stands apart from check-bad: lanes that draw three times
+# their power must break the engine's share
+check-ir-bad:
+	@mkdir -p $(CHECKS)
+	@! $(check_tools) python3 scripts/ir_spread.py $(ir_inputs) --lane-scale 3 --out $(CHECKS)/bad_ir > $(CHECKS)/bad_ir.txt
+	@grep -q "^FAIL VDD: drop" $(CHECKS)/bad_ir.txt || { echo "ir_spread missed its fault"; exit 1; }
+	@echo "check-ir-bad: the drop check fails on lanes that draw three times their power"
 
 # Every check must fail on its small faulty input, and for the reason planted there
 bad_libs = $(foreach part,INVBUF_LVT INVBUF_RVT,$(LIB_DIR)/asap7sc7p5t_$(part)_$(1)_nldm_220122.lib.gz) \

@@ -6,8 +6,9 @@ level, and each level is signed off on its own by the sign-off command. A few
 things fall between the levels or outside the command, and short scripts of
 our own hold them: a scan shift through every chain, a four-state simulation
 of the reset, flat timing of the engine with its lanes, the clock latency and
-skew, the cell mix and utilization, and the routed M6 against the lane's
-reserved tracks. The floorplan and scan targets of the placed levels
+skew, the cell mix and utilization, the routed M6 against the lane's
+reserved tracks, and the engine's static drop with the lanes' power drawn
+along their straps, which stands in for a sign-off item. The floorplan and scan targets of the placed levels
 (utilization band, keep-outs, pin sides, macro orientation, chains, routing
 layers and the reserved tracks' obstructions) are held by
 ``scripts/check_floorplan.py``, which belongs to the layout flow.
@@ -227,6 +228,36 @@ the abstract's M6 blockages are those of the layout. Whether the reserved
 tracks are free of the lane's supply straps before routing is part of the
 floorplan check.
 
+Engine drop with the lanes spread
+---------------------------------
+
+Sign-off's drop analysis draws each lane's power at one node at the lane's
+centre, where the lane draws it along its 23 M6 supply straps, so its figure
+at the engine level peaks at those six nodes (``signoff/pending``, the row
+``pwt_engine:ir``). ``scripts/ir_spread.py`` stands in for that item. It feeds
+the engine's routed grid at the bump points of the engine's sign-off
+configuration and draws each lane's power, the lane's own sign-off figure,
+through taps every 1.35 um along the lane's M6 supply straps:
+
+* the memories' share through the taps over each memory, split between the
+  memories as the specification's IR figures (3.0, 2.0 and 1.2 mW) are;
+* the rest evenly through the taps over no memory.
+
+The engine's own cells draw what the timer computes for them at the typical
+corner with its default activity, which is more than sign-off's workload
+gives them. Layer resistances are the platform's RC figures at each layer's
+minimum width, in ohms a square (M1 1.27 to M7 0.40); M8 and M9, which the
+platform leaves without one, take M7's. The limit is the engine's share of
+the static drop, 2.0% a rail. The check fails if the taps do not draw six
+lanes' power to within 0.1%, or if either analysis gives no figure.
+
+::
+
+    make check-ir
+
+The lane's own share is judged by the lane's sign-off, fed at its M6 straps,
+so the two figures add at a lane's cells as the specification shares them.
+
 Failing inputs
 --------------
 
@@ -248,7 +279,12 @@ case                            fault                                        exp
 ``bad_cell_mix/pwt_lane.def``   three of four logic cells are SLVT           ``FAIL pwt_lane: SLVT is 75.0% of cells``
 ``bad_m6/pwt_lane.def``         a signal wire on M6 in the lowest reserved   ``FAIL pwt_lane: wire of crossing``
                                 group
+``make check-ir-bad``           the engine's layout with lanes that draw     ``FAIL VDD: drop``
+                                three times their power
 =============================== ============================================ ==========================================
+
+The drop check needs the engine's layout, so ``make check-ir-bad`` runs apart
+from ``make check-bad`` and not in continuous integration.
 
 The reduced engine of ``bad_flat`` leaves most of its inputs unread, so flat
 timing also reports them as unconstrained endpoints.
