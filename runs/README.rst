@@ -39,4 +39,7 @@ engine-05   routed            +9.7   0     +5.1  2        0     594.0 x 282.7 22
                                                                                ``engine-05-route.png``
 engine-06   routed            +3.4   0     +12.1 1        0     594.0 x 282.7 hold margin 12 ps, heavier
                                                                                M7 to M9 mesh
+engine-07   routed            +21.0  0     +12.0 3        0     594.0 x 282.7 M8, M9 at 6 um, bump array
+                                                                               centred;
+                                                                               ``engine-07-route.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
