@@ -19,8 +19,16 @@ if {![info exists ::env(ENGINE_VIEW)]} {
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set core [at_mean_arrival clk]
-set ring [at_mean_arrival ring_clk]
+if {[info exists ::flat_port_reference]} {
+  # Flat timing of the engine with its lanes (the project's own check) names the engine's own register
+  # nearest to their mean arrival, since flat the lanes' registers would join the mean; at sign-off the
+  # lanes are blocks and no sinks, so the budgets count from the same registers in both
+  set core [list -clock clk -reference_pin [get_pins [dict get $::flat_port_reference clk]]]
+  set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::flat_port_reference ring_clk]]]
+} else {
+  set core [at_mean_arrival clk]
+  set ring [at_mean_arrival ring_clk]
+}
 
 # Multipole input, west edge
 set_input_delay {*}$core -max 410 [get_ports {mp_valid mp_first mp_data[*]}]

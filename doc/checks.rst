@@ -121,9 +121,22 @@ its netlist in place of its timing view. Each session of
 mode's engine constraints, the engine's parasitics and one parasitics file per
 lane instance (``read_spef -path``). It runs once for each mode (``func``,
 ``shift``) at each corner (slow: SS libraries and ``SS.spef``, fast: FF and
-``FF.spef``). With a clock tree, the constraints are read with
-``clock_tree_built`` set and the clocks propagated, so the port budgets count
-from the mean register latency of the whole engine, lanes included.
+``FF.spef``). The parasitics are read first, so that the constraints see the
+extracted clock tree. With a clock tree, the constraints are read with
+``clock_tree_built`` set and the clocks propagated.
+
+The engine's port budgets count from the clock's mean arrival at the engine's
+own registers, as at the engine's sign-off, where the lanes are blocks and no
+sinks of the tree. Flat, the lanes' registers would join that mean and move
+it. So each session reads the constraints once for their clocks, finds the
+engine's own register (memories and clock gates left out) whose arrival,
+midway between early and late, lies nearest to the mean of the engine's own
+registers, and reads the constraints again with that register as the
+reference of every port budget. The table names it for each session. In the
+first version the mean took in the lanes too, and on ``engine-07`` the fast
+corner then showed a hold miss of 17.0 ps from ``le_credit`` and ``mp_valid``
+into the engine's registers, since the reference register lay 70 ps earlier in
+the tree than the engine's own mean.
 
 A session fails on negative setup or hold slack, an unconstrained endpoint, or
 a driver with a load whose net has no parasitics or only part of them (tie
@@ -146,8 +159,11 @@ Clock latency and skew
 ``scripts/flat_timing.py clocks`` sources ``scripts/clock_report.tcl`` in the
 lane alone (its own constraints) and in the flat engine (``func``), at both
 corners. At every register clock pin it takes the late arrival of the rising
-edge, without memories and clock gates, which are no sinks of the tree. The
-pins are grouped by level: the lane alone, the engine's own registers, each
+edge, without memories and clock gates, which are no sinks of the tree. (The
+memories' Liberty marks them as memories, not as macros. The first version
+read only the macro property and so counted the memories' clock pins, and the
+lane's skew read 54.8 ps where its registers span 26.8 ps.) The pins are
+grouped by level: the lane alone, the engine's own registers, each
 lane instance in the engine, and all registers of the engine together, which
 is the skew across the hierarchy.
 

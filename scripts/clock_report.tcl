@@ -10,7 +10,8 @@ proc register_group {name} {
   return $::env(FLAT_TOP)
 }
 
-# Memories and clock gates are not sinks of the tree, so they are left out.
+# Memories and clock gates are not sinks of the tree, so they are left out. The memories' Liberty
+# marks them as memories, not as macros, so both properties are read.
 # A register on the net of a clock port has no tree in front of it.
 set untreed 0
 foreach clock [all_clocks] {
@@ -20,7 +21,7 @@ foreach clock [all_clocks] {
   set early {}
   foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
     set cell [get_property $pin instance]
-    if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} {
+    if {[get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
       continue
     }
     set net [get_nets -quiet -of_objects $pin]

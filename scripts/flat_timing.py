@@ -75,7 +75,7 @@ def flat(args, mode, corner, clocks=False):
     for lane in LANES:
         blocks += [lane, corner_files(args.block_spef, corner)]
     return session(args, f"{mode}_{corner}", "pwt_engine", [args.block_netlist, args.top_netlist],
-                   f"constraints/pwt_engine.{mode}.sdc", corner_files(args.top_spef, corner), blocks,
+                   os.path.join(args.constraints, f"pwt_engine.{mode}.sdc"), corner_files(args.top_spef, corner), blocks,
                    libraries(args, corner), clocks)
 
 
@@ -92,10 +92,14 @@ def shown(text):
 def timing(args):
     failures = []
     rows = []
+    references = []
     for mode in MODES:
         for corner in CORNERS:
             name = f"{mode}_{corner}"
             figures = flat(args, mode, corner)
+            if args.stage == "final":
+                for clock in ("clk", "ring_clk"):
+                    references.append(f"{name} {clock}: {value(figures, f'reference_{clock}', name)}")
             numbers = {key: float(value(figures, key, name)) for key in TIMING_KEYS}
             for side in ("setup", "hold"):
                 if numbers[f"{side}_wns"] < 0:
@@ -114,6 +118,8 @@ def timing(args):
     for mode, corner, setup, setup_total, hold, hold_total, boundary_setup, boundary_hold in rows:
         print(f"{mode:6} {corner:6} {setup:9.1f} {setup_total:10.1f} {hold:9.1f} {hold_total:10.1f} "
               f"{shown(boundary_setup):>10} {shown(boundary_hold):>9}")
+    for line in references:
+        print(f"port budgets from {line}")
     return failures
 
 
@@ -125,7 +131,7 @@ def clocks(args):
     lines = []
     order = ["pwt_lane", "pwt_engine"] + LANES + ["all"]
     for corner in CORNERS:
-        lane = session(args, f"lane_{corner}", "pwt_lane", [args.block_netlist], "constraints/pwt_lane.func.sdc",
+        lane = session(args, f"lane_{corner}", "pwt_lane", [args.block_netlist], os.path.join(args.constraints, "pwt_lane.func.sdc"),
                        corner_files(args.block_spef, corner), [], libraries(args, corner), True)
         engine = flat(args, "func", corner, clocks=True)
         for name, figures in ((f"lane_{corner}", lane), (f"func_{corner}", engine)):
@@ -173,6 +179,7 @@ def main():
     parser.add_argument("--flat-skew-pct", type=float, default=10.0, help="over all registers of the engine")
     parser.add_argument("--latency-pct", type=float, default=30.0, help="of the lane alone")
     parser.add_argument("--flat-latency-pct", type=float, default=60.0, help="in the engine, lanes included")
+    parser.add_argument("--constraints", default="constraints", help="folder of the levels' SDC files")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()

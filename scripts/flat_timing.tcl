@@ -8,15 +8,14 @@ foreach netlist $::env(FLAT_NETLISTS) {
 }
 link_design $::env(FLAT_TOP)
 
-# The SDC's port budgets take the mean register latency once the tree is built
-set tree [expr {$::env(FLAT_TREE) eq "1"}]
-set ::clock_tree_built $tree
-read_sdc $::env(FLAT_SDC)
-if {$tree} {
-  set_propagated_clock [all_clocks]
+# Figures found before the result file is open
+set ::early_figures {}
+proc figure_later {line} {
+  lappend ::early_figures $line
 }
 
-# Parasitics, the top's own and one file per block instance
+# Parasitics first, the top's own and one file per block instance, so that the SDC's port budgets
+# see the extracted clock tree
 read_spef $::env(FLAT_SPEF)
 set blocks {}
 foreach {instance spef} $::env(FLAT_BLOCKS) {
@@ -27,11 +26,62 @@ foreach {instance spef} $::env(FLAT_BLOCKS) {
   lappend blocks $instance
 }
 
+# The register of the top's own whose clock arrival, midway between early and late, is nearest to
+# their mean; the blocks' registers, memories and clock gates left out
+proc top_reference {clock} {
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property $pin instance]
+    set name [get_full_name $cell]
+    set inside 0
+    foreach instance $::blocks {
+      if {[string first "$instance/" $name] == 0} {
+        set inside 1
+      }
+    }
+    if {$inside || [get_property $cell is_macro] || [get_property $cell is_memory] || [get_property $cell is_clock_gate]} {
+      continue
+    }
+    lappend found [list [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]]
+  }
+  if {![llength $found]} {
+    error "flat_timing: no register of the top's own on $clock"
+  }
+  set mean [expr {[tcl::mathop::+ {*}[lmap item $found {lindex $item 1}]] / [llength $found]}]
+  set best [lindex [lsort -real -index 1 [lmap item $found {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]
+  return $best
+}
+
+# The SDC's port budgets take the mean register latency once the tree is built. Flat, the blocks'
+# registers would join that mean, so the top's SDC is read twice: once for its clocks, then with the
+# top's own reference register for each clock, where its sign-off, which sees the blocks as macros,
+# counts the budgets from
+set tree [expr {$::env(FLAT_TREE) eq "1"}]
+set ::clock_tree_built $tree
+read_sdc $::env(FLAT_SDC)
+if {$tree} {
+  set_propagated_clock [all_clocks]
+  if {[llength $blocks]} {
+    set ::flat_port_reference {}
+    foreach clock [all_clocks] {
+      dict set ::flat_port_reference [get_name $clock] [top_reference $clock]
+    }
+    read_sdc $::env(FLAT_SDC)
+    set_propagated_clock [all_clocks]
+    dict for {clock pin} $::flat_port_reference {
+      figure_later "reference_$clock $pin"
+    }
+  }
+}
+
 # Figures for the driver, one per line, and reports beside them
 set report_dir $::env(FLAT_REPORTS)
 set result [open $::env(FLAT_RESULT) w]
 proc figure {name value} {
   puts $::result "flat_timing $name $value"
+}
+foreach line $::early_figures {
+  puts $result "flat_timing $line"
 }
 proc number {text} {
   if {![regexp {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
