@@ -92,7 +92,7 @@ check-m6:
 	  --lane-lef $(LANE)/views/pwt_lane.lef
 
 # The engine's share of the static drop with each lane's power drawn along its supply straps
-IR_CONFIG ?= signoff/pwt_engine.toml
+IR_CONFIG ?= signoff/pwt_engine.common.toml
 IR_ODB ?= $(ENGINE)/final.odb
 ir_inputs = --odb $(IR_ODB) --engine-def $(ENGINE)/final.def --lane-def $(CHECK_LANE_DEF) \
   --lane-lef $(LANE)/views/pwt_lane.lef --memory-lefs "$(MEMORY_LEFS)" --lane-report build/signoff/pwt_lane/report.json \

@@ -30,8 +30,12 @@ add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Lanes: their M6 straps are their supply pins, reached from the M7 straps above
+# Lanes: their M6 straps are their supply pins, reached from the M7 straps above. No engine signal
+# crosses a lane on M7, so over the lanes, where the power density is highest, M7 runs at half the
+# engine's pitch.
 define_pdn_grid -name lanes -macro -cells pwt_lane -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.65
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid lanes -layers {M7 M8}
 
 pdngen
