@@ -1,0 +1,141 @@
+# Late changes, included by the Makefile
+#
+# Each late change is a patch under eco/ on the frozen RTL and bench. Its revision copies rtl/, tb/
+# and model/, applies the patches, writes the revision's bench cases with the model, synthesizes the
+# changed level, gives that netlist the routed level's scan chains and takes it into the frozen routed
+# database. The routed repair, the fill, the GDS and the views follow as in the base flow. Revision
+# eco1 changes the lane; eco2 adds the engine's change to it.
+
+.PHONY: eco1 eco2 eco-revisions signoff-eco
+
+ECO := build/eco
+.PRECIOUS: $(ECO)/%/source.stamp $(ECO)/%/source/done
+ECO_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.v tb/*.sv model/*.py)
+ECO_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/pwt_lane.lef
+eco1_PATCHES := eco/eco1_rounding.patch
+eco2_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch
+eco1_NEW_FILES := rtl/common/pwt_narrow_round.sv
+eco2_NEW_FILES := $(eco1_NEW_FILES)
+eco1_PLUSARGS :=
+eco2_PLUSARGS := +credit_reserve=1
+
+eco1: $(ECO)/eco1/pwt_lane/final.gds $(ECO)/eco1/pwt_lane/views/pwt_lane.lef $(ECO)/eco1/pwt_engine/final.gds \
+  $(ECO)/eco1/pwt_lane.json $(ECO)/eco1/pwt_engine.json
+eco2: eco1 $(ECO)/eco2/pwt_engine/final.gds $(ECO)/eco2/pwt_engine.json
+eco-revisions: eco1 eco2
+
+# Sources of a revision, with its cases
+$(ECO)/%/source.stamp: FORCE
+	@mkdir -p $(ECO)/$*
+	@$(STAMP) $@ $(ECO_SOURCES) $($*_PATCHES)
+$(ECO)/%/source/done: $(ECO)/%/source.stamp
+	@echo "sources of revision $*"
+	@rm -rf $(ECO)/$*/source
+	@mkdir -p $(ECO)/$*/source
+	@cp -r rtl tb model $(ECO)/$*/source/
+	@for patch in $($*_PATCHES); do patch -p1 -s -d $(ECO)/$*/source < $$patch || exit 1; done
+	@python3 $(ECO)/$*/source/model/gen_cases.py --rounding --out $(ECO)/$*/source/tests/cases > $(ECO)/$*/cases.log
+	@touch $@
+
+$(ECO)/%/pwt_lane.json: $(ECO)/%/source/done designs/pwt_lane.json flow/eco_design.py
+	@python3 flow/eco_design.py designs/pwt_lane.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
+	  --out $@
+$(ECO)/%/pwt_engine.json: $(ECO)/%/source/done designs/pwt_engine.json flow/eco_design.py
+	@python3 flow/eco_design.py designs/pwt_engine.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
+	  --out $@
+
+# Synthesis of a changed level, as in the base flow
+eco_files = $(addprefix $(ECO)/$(1)/source/,$(2))
+$(ECO)/eco1/pwt_lane/synth.v: $(ECO)/eco1/source/done $(LANE)/synth.v
+	@echo "synthesis of pwt_lane, revision eco1"
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=pwt_lane SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(call eco_files,eco1,$(LANE_FILES) $(eco1_NEW_FILES))" \
+	  SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SYNTH_BLACKBOXES="$(MEMORIES)" \
+	  $(SYNTH) > $(dir $@)synth.log 2>&1
+$(ECO)/eco2/pwt_engine/synth.v: $(ECO)/eco2/source/done $(ENGINE)/synth.v
+	@echo "synthesis of pwt_engine, revision eco2"
+	@mkdir -p $(dir $@)
+	@SYNTH_TOP=pwt_engine SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(call eco_files,eco2,$(ENGINE_FILES) $(eco2_NEW_FILES))" \
+	  SYNTH_SDC=$(ENGINE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(LANE_VIEW_SLOW)" SYNTH_BLACKBOXES="$(MEMORIES) pwt_lane" \
+	  $(SYNTH) > $(dir $@)synth.log 2>&1
+
+# A changed level in its frozen routed database: $(1) the level, $(2) the revision's folder of it,
+# $(3) the base build folder, $(4) the prefix of its settings, $(5) the macro LEF files, $(6) slow and
+# $(7) fast Liberty files, $(8) the GDS libraries
+define eco_level
+$(2)/scan.v: $(2)/synth.v $(3)/final.v flow/eco_scan.py flow/netlist.py
+	@python3 flow/eco_scan.py --new $(2)/synth.v --routed $(3)/final.v --lefs "$$(CELL_LEFS) $(5)" --out $$@ \
+	  > $(2)/scan.log
+
+$(2)/update.def: $(2)/scan.v $(3)/final.def flow/eco_update.tcl flow/read_design.tcl tools/eco_hooks.tcl
+	@echo "netlist of $(1) into its routed database"
+	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" BASE_ODB=$(3)/final.odb \
+	  ECO_NETLIST=$(2)/scan.v SDC=$$($(4)_SDC) DONT_USE="$$(LAYOUT_DONT_USE)" \
+	  SIGNAL_LAYERS=$$($(4)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(4)_CLOCK_LAYERS) \
+	  RESULT_ODB=$(2)/update.odb RESULT_DEF=$$@ REPORTS=$(2) ECO_HOOKS=tools/eco_hooks.tcl \
+	  $$(PNR) flow/eco_update.tcl > $(2)/update.log 2>&1
+
+$(2)/eco.def: $(2)/update.def flow/eco.tcl
+	@echo "repair of the changed $(1)"
+	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" ROUTE_ODB=$(2)/update.odb \
+	  DONT_USE="$$(LAYOUT_DONT_USE)" MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" \
+	  SIGNAL_LAYERS=$$($(4)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(4)_CLOCK_LAYERS) HOLD_MARGIN=$$($(4)_HOLD_MARGIN) \
+	  RESULT_ODB=$(2)/eco.odb RESULT_DEF=$$@ REPORTS=$(2) \
+	  $$(PNR) flow/eco.tcl > $(2)/eco.log 2>&1
+
+$(2)/final.def: $(2)/eco.def flow/finish.tcl
+	@echo "fill and final views of the changed $(1)"
+	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" ROUTE_ODB=$(2)/eco.odb \
+	  FILL_CELLS="$$(FILL_CELLS)" MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" \
+	  RESULT_ODB=$(2)/final.odb RESULT_DEF=$$@ RESULT_NETLIST=$(2)/final.v RESULT_SPEF=$(2)/final.spef REPORTS=$(2) \
+	  $$(PNR) flow/finish.tcl > $(2)/final.log 2>&1
+
+$(2)/final.gds: $(2)/final.def flow/gds_merge.py $(8)
+	@echo "GDS of the changed $(1)"
+	@$$(GDS_MERGE) -rd def=$(2)/final.def -rd gds=$$@ -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(5)" \
+	  -rd libraries="$(8)" -rd empty="$$(EMPTY_CELLS)" > $(2)/gds.log 2>&1
+endef
+
+ECO1_LANE := $(ECO)/eco1/pwt_lane
+ECO1_LANE_VIEWS := $(ECO1_LANE)/views
+$(eval $(call eco_level,pwt_lane,$(ECO1_LANE),$(LANE),LANE,$(MEMORY_LEFS),$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(LANE_FAST_LIBS),$(LANE_GDS_LIBRARIES)))
+
+ECO2_ENGINE := $(ECO)/eco2/pwt_engine
+$(eval $(call eco_level,pwt_engine,$(ECO2_ENGINE),$(ENGINE),ENGINE,$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef,$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib,$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib,$(CELL_GDS) $(ECO1_LANE)/final.gds))
+$(ECO2_ENGINE)/update.def: $(ECO1_LANE_VIEWS)/pwt_lane.lef
+
+# Views of the changed lane, as the base lane's
+$(ECO1_LANE_VIEWS)/pwt_lane.lef: $(ECO1_LANE)/final.def flow/lane_abstract.py flow/pin_order.py flow/views.tcl flow/write_sdc.tcl
+	@mkdir -p $(ECO1_LANE_VIEWS)
+	@python3 flow/lane_abstract.py $(ECO1_LANE)/final.def $@
+	@python3 flow/pin_order.py $(ECO1_LANE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.pins
+	@for corner in slow typical fast; do \
+	  echo "timing view of pwt_lane, revision eco1, $$corner corner"; \
+	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$$libs $(MEMORY_LIBS)" \
+	    LANE_VIEW=1 SDC=$(LANE_SDC) VIEW_ODB=$(ECO1_LANE)/final.odb VIEW_SPEF=$(ECO1_LANE)/final.spef VIEW_CELL=pwt_lane \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(ECO1_LANE_VIEWS)/pwt_lane_$$corner.lib \
+	    $(PNR) flow/views.tcl > $(ECO1_LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@for sdc in $(LANE_SDC) $(LANE_SHIFT_SDC); do \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SDC=$$sdc \
+	    VIEW_ODB=$(ECO1_LANE)/final.odb VIEW_SPEF=$(ECO1_LANE)/final.spef VIEW_SDC=$(ECO1_LANE_VIEWS)/$$(basename $$sdc) \
+	    $(PNR) flow/write_sdc.tcl > $(ECO1_LANE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	done
+$(ECO1_LANE_VIEWS)/pwt_lane_slow.lib $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib: \
+  $(ECO1_LANE_VIEWS)/pwt_lane.lef ;
+
+# The engine of revision eco1 is the frozen engine around the changed lanes: only its GDS is merged anew
+$(ECO)/eco1/pwt_engine/final.gds: $(ENGINE)/final.def $(ECO1_LANE)/final.gds flow/gds_merge.py
+	@echo "GDS of pwt_engine, revision eco1"
+	@mkdir -p $(dir $@)
+	@$(GDS_MERGE) -rd def=$(ENGINE)/final.def -rd gds=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
+	  -rd libraries="$(CELL_GDS) $(ECO1_LANE)/final.gds" -rd empty="$(EMPTY_CELLS)" > $(dir $@)gds.log 2>&1
+
+# Sign-off of the revisions, one level at a time, after the base
+signoff-eco: eco-revisions
+	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS)
+	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS)
+	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS)

@@ -1,0 +1,23 @@
+# pwt_engine, revision eco1: the frozen engine around the lanes of late change 1
+include = ["signoff/pwt_engine.limits.toml", "signoff/pwt_engine.common.toml"]
+design = "build/eco/eco1/pwt_engine.json"
+
+[files]
+synth = "build/pwt_engine/synth.v"
+def = "build/pwt_engine/final.def"
+gds = "build/eco/eco1/pwt_engine/final.gds"
+
+# The engine level itself does not change in this revision, only the lanes inside it
+[frozen]
+start = "build/pwt_engine/final.def"
+keep = ["netlist", "placement", "clock_tree", "ports", "pins", "outline"]
+reason = "late change 1 changes only the lane"
+
+# The lane of revision eco1, used here through its abstract
+[[macro]]
+name = "pwt_lane"
+lef = "build/eco/eco1/pwt_lane/views/pwt_lane.lef"
+gds = "build/eco/eco1/pwt_lane/final.gds"
+lib = { slow = "build/eco/eco1/pwt_lane/views/pwt_lane_slow.lib", typical = "build/eco/eco1/pwt_lane/views/pwt_lane_typical.lib", fast = "build/eco/eco1/pwt_lane/views/pwt_lane_fast.lib" }
+report = "build/signoff/pwt_lane_eco1/report.json"
+
