@@ -37,7 +37,9 @@ help:
 	@echo "make layouts                         both levels to GDS and their views"
 	@echo "make handoff                         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
 	@echo "make route-pictures                  pictures of both routed levels"
-	@echo "make signoff                         both levels from the RTL, their sign-off and the project's checks"
+	@echo "make signoff                         both levels from the RTL, their sign-off and the project's checks,"
+	@echo "                                     then the late-change revisions and their sign-off"
+	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan
@@ -361,11 +363,13 @@ layouts:
 	@$(MAKE) --no-print-directory pwt_lane.gds pwt_lane.views
 	@$(MAKE) --no-print-directory pwt_engine.gds pwt_engine.views
 
-# The project's own checks then read the sign-off's final netlists and parasitics of both levels.
+# The project's own checks then read the sign-off's final netlists and parasitics of both levels, and the
+# late-change revisions follow with their own sign-off.
 signoff: layouts
 	signoff run signoff/pwt_lane.toml --out build/signoff/pwt_lane -j $(THREADS)
 	signoff run signoff/pwt_engine.toml --out build/signoff/pwt_engine -j $(THREADS)
 	@$(MAKE) --no-print-directory -k checks check-ir-bad
+	@$(MAKE) --no-print-directory signoff-eco
 
 # ---------------------------------------------------------------- continuous integration
 

@@ -42,4 +42,5 @@ engine-06   routed            +3.4   0     +12.1 1        0     594.0 x 282.7 ho
 engine-07   routed            +21.0  0     +12.0 3        0     594.0 x 282.7 M8, M9 at 6 um, bump array
                                                                                centred;
                                                                                ``engine-07-route.png``
+engine-08   routed            +11.6  0     +12.1 4        0     594.0 x 282.7 M7 at 2.7 um over the lanes
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
