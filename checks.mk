@@ -1,6 +1,6 @@
 # Model, testbench, continuous integration and sign-off runs
 
-.PHONY: model cases bench ci ci-signoff-engine ci-signoff-lane ci-early
+.PHONY: model cases bench ci ci-signoff-engine ci-signoff-lane ci-early ci-eco
 
 SIGNOFF_JOBS ?= 4
 
@@ -27,9 +27,14 @@ ci-early: ci-flow $(ENGINE)/synth.v
 	@signoff run signoff/pwt_lane.toml --early $(LANE)/global_legal.def --out build/so-early-lane -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 
-# everything that continuous integration runs; the three groups run side by side
+# testbench of the late-change revisions, on their patched RTL and cases
+ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json
+	@signoff run signoff/pwt_lane_eco1.toml --only lock,design,bench --out build/so-ci-eco1 -j 2
+	@signoff run signoff/pwt_engine_eco2.toml --only lock,design,bench --out build/so-ci-eco2 -j 2
+
+# everything that continuous integration runs; the four groups run side by side
 ci: model check-floorplan-bad check-bad
-	@$(MAKE) --no-print-directory -j 3 ci-signoff-engine ci-signoff-lane ci-early
+	@$(MAKE) --no-print-directory -j 4 ci-signoff-engine ci-signoff-lane ci-early ci-eco
 # ---------------------------------------------------------------- project checks
 
 include tools/checks.mk
