@@ -40,6 +40,7 @@ help:
 	@echo "make signoff                         both levels from the RTL, their sign-off and the project's checks,"
 	@echo "                                     then the late-change revisions and their sign-off"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
+	@echo "make eco-handoff                     hand-off views of the late-change revisions"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan

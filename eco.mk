@@ -139,3 +139,43 @@ signoff-eco: eco-revisions
 	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS)
+
+# Views of the changed engine, as the base engine's
+ECO2_ENGINE_VIEWS := $(ECO2_ENGINE)/views
+$(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.lef flow/views.tcl flow/write_sdc.tcl
+	@mkdir -p $(ECO2_ENGINE_VIEWS)
+	@for corner in slow typical fast; do \
+	  echo "timing view of pwt_engine, revision eco2, $$corner corner"; \
+	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
+	    SLOW_LIBS="$$libs $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_$$corner.lib" \
+	    ENGINE_VIEW=1 SDC=$(ENGINE_SDC) VIEW_ODB=$(ECO2_ENGINE)/final.odb VIEW_SPEF=$(ECO2_ENGINE)/final.spef VIEW_CELL=pwt_engine \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(ECO2_ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
+	    $(PNR) flow/views.tcl > $(ECO2_ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
+	    SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib" SDC=$$sdc \
+	    VIEW_ODB=$(ECO2_ENGINE)/final.odb VIEW_SPEF=$(ECO2_ENGINE)/final.spef \
+	    VIEW_SDC=$(ECO2_ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ECO2_ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	done
+
+# Hand-off views of the revisions: the changed lane with its abstract, pin order and timing views; the
+# engine of eco1, whose netlist and parasitics are the base engine's; the changed engine of eco2
+.PHONY: eco-handoff
+eco-handoff: eco-revisions $(ECO2_ENGINE_VIEWS)/pwt_engine.lef
+	@mkdir -p $(HANDOFF)/eco1/pwt_lane $(HANDOFF)/eco1/pwt_engine $(HANDOFF)/eco2/pwt_engine
+	@cp $(ECO1_LANE)/final.gds $(HANDOFF)/eco1/pwt_lane/pwt_lane.gds
+	@cp $(ECO1_LANE)/final.v $(HANDOFF)/eco1/pwt_lane/pwt_lane.v
+	@cp $(ECO1_LANE)/final.spef $(HANDOFF)/eco1/pwt_lane/pwt_lane.spef
+	@cp $(ECO1_LANE_VIEWS)/pwt_lane.lef $(ECO1_LANE_VIEWS)/pwt_lane.pins $(ECO1_LANE_VIEWS)/pwt_lane_*.lib \
+	  $(ECO1_LANE_VIEWS)/*.sdc $(HANDOFF)/eco1/pwt_lane/
+	@cp $(ECO)/eco1/pwt_engine/final.gds $(HANDOFF)/eco1/pwt_engine/pwt_engine.gds
+	@cp $(ENGINE)/final.v $(HANDOFF)/eco1/pwt_engine/pwt_engine.v
+	@cp $(ENGINE)/final.spef $(HANDOFF)/eco1/pwt_engine/pwt_engine.spef
+	@cp $(ECO2_ENGINE)/final.gds $(HANDOFF)/eco2/pwt_engine/pwt_engine.gds
+	@cp $(ECO2_ENGINE)/final.v $(HANDOFF)/eco2/pwt_engine/pwt_engine.v
+	@cp $(ECO2_ENGINE)/final.spef $(HANDOFF)/eco2/pwt_engine/pwt_engine.spef
+	@cp $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine_*.lib $(ECO2_ENGINE_VIEWS)/*.sdc \
+	  $(HANDOFF)/eco2/pwt_engine/
+	@echo "hand-off views of the revisions in $(HANDOFF)/eco1 and $(HANDOFF)/eco2"
