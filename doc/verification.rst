@@ -316,6 +316,25 @@ and 99.0% at the lane level. With one translator the pair picker's
 second-entry path in ``pwt_lane_sequencer`` cannot be reached, and that is
 all the lane level misses.
 
+Late changes
+------------
+
+Each late-change revision runs the same ten tests on its patched RTL
+(``doc/late_changes.rst``). The model writes the revision's cases with
+rounding, and the patched testbench reads them from the folder that
+``+cases`` names. Revision eco2 also runs every test with
+``+credit_reserve=1``, so the receiver fails a run if it ever holds more than
+15 beats, and its patch adds an RTL assertion that the merge takes no beat
+with one credit left.
+
+Both were seen to fail on the base RTL. With the rounding cases, the base lane
+failed every test that narrows (workload, the three random seeds, directed,
+reset_core, reset_link and regs). With one credit kept free, the base engine
+failed only the ``regs`` run (16 beats in the receiver). So only that run
+reaches the credit limit, and the change rests on it and on the assertion;
+no test was added for it. Continuous integration runs both revisions'
+benches (``make ci-eco``).
+
 Readings of the specification
 -----------------------------
 
