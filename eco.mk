@@ -4,14 +4,14 @@
 # and model/, applies the patches, writes the revision's bench cases with the model, synthesizes the
 # changed level, gives that netlist the routed level's scan chains and takes it into the frozen routed
 # database. The routed repair, the fill, the GDS and the views follow as in the base flow. Revision
-# eco1 changes the lane; eco2 adds the engine's change to it.
+# eco1 changes the lane; eco2 adds the engine's change to it. As in the base flow, each stage runs
+# again only when its stamp, the content of its inputs, changes.
 
 .PHONY: eco1 eco2 eco-revisions signoff-eco
 
 ECO := build/eco
-.PRECIOUS: $(ECO)/%/source.stamp $(ECO)/%/source/done
+.PRECIOUS: $(ECO)/%/source.stamp $(ECO)/%/source/done $(ECO)/%/design.stamp
 ECO_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.v tb/*.sv model/*.py)
-ECO_LEFS = $(CELL_LEFS) $(MEMORY_LEFS) $(LANE_VIEWS)/pwt_lane.lef
 eco1_PATCHES := eco/eco1_rounding.patch
 eco2_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch
 eco1_NEW_FILES := rtl/common/pwt_narrow_round.sv
@@ -37,23 +37,34 @@ $(ECO)/%/source/done: $(ECO)/%/source.stamp
 	@python3 $(ECO)/$*/source/model/gen_cases.py --rounding --out $(ECO)/$*/source/tests/cases > $(ECO)/$*/cases.log
 	@touch $@
 
-$(ECO)/%/pwt_lane.json: $(ECO)/%/source/done designs/pwt_lane.json flow/eco_design.py
+$(ECO)/%/design.stamp: $(ECO)/%/source/done FORCE
+	@$(STAMP) $@ $(ECO)/$*/source/done designs/pwt_lane.json designs/pwt_engine.json flow/eco_design.py \
+	  --text "$($*_PLUSARGS) $($*_NEW_FILES)"
+$(ECO)/%/pwt_lane.json: $(ECO)/%/design.stamp
 	@python3 flow/eco_design.py designs/pwt_lane.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
 	  --out $@
-$(ECO)/%/pwt_engine.json: $(ECO)/%/source/done designs/pwt_engine.json flow/eco_design.py
+$(ECO)/%/pwt_engine.json: $(ECO)/%/design.stamp
 	@python3 flow/eco_design.py designs/pwt_engine.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
 	  --out $@
 
 # Synthesis of a changed level, as in the base flow
 eco_files = $(addprefix $(ECO)/$(1)/source/,$(2))
-$(ECO)/eco1/pwt_lane/synth.v: $(ECO)/eco1/source/done $(LANE)/synth.v
+$(ECO)/eco1/pwt_lane/synth.stamp: $(ECO)/eco1/source/done FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(call eco_files,eco1,$(LANE_FILES) $(eco1_NEW_FILES)) $(LANE_SDC) constraints/ocv.sdc tools/synth.tcl \
+	  --text "$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(SYNTH_DONT_USE)"
+$(ECO)/eco1/pwt_lane/synth.v: $(ECO)/eco1/pwt_lane/synth.stamp
 	@echo "synthesis of pwt_lane, revision eco1"
 	@mkdir -p $(dir $@)
 	@SYNTH_TOP=pwt_lane SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(call eco_files,eco1,$(LANE_FILES) $(eco1_NEW_FILES))" \
 	  SYNTH_SDC=$(LANE_SDC) SYNTH_SDC_DIR=/opt/signoff SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SYNTH_BLACKBOXES="$(MEMORIES)" \
 	  $(SYNTH) > $(dir $@)synth.log 2>&1
-$(ECO)/eco2/pwt_engine/synth.v: $(ECO)/eco2/source/done $(ENGINE)/synth.v
+$(ECO)/eco2/pwt_engine/synth.stamp: $(ECO)/eco2/source/done $(LANE_VIEWS)/pwt_lane_slow.lib FORCE
+	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(call eco_files,eco2,$(ENGINE_FILES) $(eco2_NEW_FILES)) $(ENGINE_SDC) constraints/ocv.sdc tools/synth.tcl \
+	  $(LANE_VIEWS)/pwt_lane_slow.lib --text "$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(SYNTH_DONT_USE)"
+$(ECO)/eco2/pwt_engine/synth.v: $(ECO)/eco2/pwt_engine/synth.stamp
 	@echo "synthesis of pwt_engine, revision eco2"
 	@mkdir -p $(dir $@)
 	@SYNTH_TOP=pwt_engine SYNTH_OUT=$(dir $@) SYNTH_THREADS=$(THREADS) SYNTH_FILES="$(call eco_files,eco2,$(ENGINE_FILES) $(eco2_NEW_FILES))" \
@@ -65,11 +76,16 @@ $(ECO)/eco2/pwt_engine/synth.v: $(ECO)/eco2/source/done $(ENGINE)/synth.v
 # $(3) the base build folder, $(4) the prefix of its settings, $(5) the macro LEF files, $(6) slow and
 # $(7) fast Liberty files, $(8) the GDS libraries
 define eco_level
-$(2)/scan.v: $(2)/synth.v $(3)/final.v flow/eco_scan.py flow/netlist.py
+$(2)/scan.stamp: $(2)/synth.v $(3)/final.v FORCE
+	@$$(STAMP) $$@ $(2)/synth.v $(3)/final.v flow/eco_scan.py flow/netlist.py $(5)
+$(2)/scan.v: $(2)/scan.stamp
 	@python3 flow/eco_scan.py --new $(2)/synth.v --routed $(3)/final.v --lefs "$$(CELL_LEFS) $(5)" --out $$@ \
 	  > $(2)/scan.log
 
-$(2)/update.def: $(2)/scan.v $(3)/final.def flow/eco_update.tcl flow/read_design.tcl tools/eco_hooks.tcl
+$(2)/update.stamp: $(2)/scan.v $(3)/final.def FORCE
+	@$$(STAMP) $$@ $(2)/scan.v $(3)/final.def flow/eco_update.tcl flow/read_design.tcl tools/eco_hooks.tcl $$($(4)_SDC) \
+	  constraints/ocv.sdc $(5) $(6) $(7) --text "$$(LAYOUT_DONT_USE) $$($(4)_SIGNAL_LAYERS) $$($(4)_CLOCK_LAYERS)"
+$(2)/update.def: $(2)/update.stamp
 	@echo "netlist of $(1) into its routed database"
 	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" BASE_ODB=$(3)/final.odb \
 	  ECO_NETLIST=$(2)/scan.v SDC=$$($(4)_SDC) DONT_USE="$$(LAYOUT_DONT_USE)" \
@@ -77,7 +93,10 @@ $(2)/update.def: $(2)/scan.v $(3)/final.def flow/eco_update.tcl flow/read_design
 	  RESULT_ODB=$(2)/update.odb RESULT_DEF=$$@ REPORTS=$(2) ECO_HOOKS=tools/eco_hooks.tcl \
 	  $$(PNR) flow/eco_update.tcl > $(2)/update.log 2>&1
 
-$(2)/eco.def: $(2)/update.def flow/eco.tcl
+$(2)/eco.stamp: $(2)/update.def FORCE
+	@$$(STAMP) $$@ $(2)/update.def flow/eco.tcl flow/read_design.tcl tools/layout_hooks.tcl $$($(4)_SDC) $$($(4)_SHIFT_SDC) \
+	  constraints/ocv.sdc --text "$$($(4)_HOLD_SETTINGS) $$(LAYOUT_DONT_USE) $$($(4)_SIGNAL_LAYERS) $$($(4)_CLOCK_LAYERS)"
+$(2)/eco.def: $(2)/eco.stamp
 	@echo "repair of the changed $(1)"
 	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" ROUTE_ODB=$(2)/update.odb \
 	  DONT_USE="$$(LAYOUT_DONT_USE)" MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" \
@@ -85,14 +104,19 @@ $(2)/eco.def: $(2)/update.def flow/eco.tcl
 	  RESULT_ODB=$(2)/eco.odb RESULT_DEF=$$@ REPORTS=$(2) \
 	  $$(PNR) flow/eco.tcl > $(2)/eco.log 2>&1
 
-$(2)/final.def: $(2)/eco.def flow/finish.tcl
+$(2)/final.stamp: $(2)/eco.def FORCE
+	@$$(STAMP) $$@ $(2)/eco.def flow/finish.tcl flow/read_design.tcl $$($(4)_SDC) $$($(4)_SHIFT_SDC) constraints/ocv.sdc \
+	  --text "$$(FILL_CELLS)"
+$(2)/final.def: $(2)/final.stamp
 	@echo "fill and final views of the changed $(1)"
 	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" ROUTE_ODB=$(2)/eco.odb \
 	  FILL_CELLS="$$(FILL_CELLS)" MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" \
 	  RESULT_ODB=$(2)/final.odb RESULT_DEF=$$@ RESULT_NETLIST=$(2)/final.v RESULT_SPEF=$(2)/final.spef REPORTS=$(2) \
 	  $$(PNR) flow/finish.tcl > $(2)/final.log 2>&1
 
-$(2)/final.gds: $(2)/final.def flow/gds_merge.py $(8)
+$(2)/gds.stamp: $(2)/final.def FORCE
+	@$$(STAMP) $$@ $(2)/final.def flow/gds_merge.py $(8)
+$(2)/final.gds: $(2)/gds.stamp
 	@echo "GDS of the changed $(1)"
 	@$$(GDS_MERGE) -rd def=$(2)/final.def -rd gds=$$@ -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(5)" \
 	  -rd libraries="$(8)" -rd empty="$$(EMPTY_CELLS)" > $(2)/gds.log 2>&1
@@ -104,11 +128,14 @@ $(eval $(call eco_level,pwt_lane,$(ECO1_LANE),$(LANE),LANE,$(MEMORY_LEFS),$(SLOW
 
 ECO2_ENGINE := $(ECO)/eco2/pwt_engine
 $(eval $(call eco_level,pwt_engine,$(ECO2_ENGINE),$(ENGINE),ENGINE,$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef,$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib,$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib,$(CELL_GDS) $(ECO1_LANE)/final.gds))
-$(ECO2_ENGINE)/update.def: $(ECO1_LANE_VIEWS)/pwt_lane.lef
+$(ECO2_ENGINE)/update.stamp: $(ECO1_LANE_VIEWS)/pwt_lane.lef
 
 # Views of the changed lane, as the base lane's
-$(ECO1_LANE_VIEWS)/pwt_lane.lef: $(ECO1_LANE)/final.def flow/lane_abstract.py flow/pin_order.py flow/views.tcl flow/write_sdc.tcl
+$(ECO1_LANE_VIEWS)/views.stamp: $(ECO1_LANE)/final.def FORCE
 	@mkdir -p $(ECO1_LANE_VIEWS)
+	@$(STAMP) $@ $(ECO1_LANE)/final.def $(ECO1_LANE)/final.spef flow/lane_abstract.py flow/pin_order.py flow/views.tcl \
+	  flow/write_sdc.tcl flow/read_design.tcl $(LANE_SDC) $(LANE_SHIFT_SDC) constraints/ocv.sdc
+$(ECO1_LANE_VIEWS)/pwt_lane.lef: $(ECO1_LANE_VIEWS)/views.stamp
 	@python3 flow/lane_abstract.py $(ECO1_LANE)/final.def $@
 	@python3 flow/pin_order.py $(ECO1_LANE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.pins
 	@for corner in slow typical fast; do \
@@ -128,9 +155,11 @@ $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(E
   $(ECO1_LANE_VIEWS)/pwt_lane.lef ;
 
 # The engine of revision eco1 is the frozen engine around the changed lanes: only its GDS is merged anew
-$(ECO)/eco1/pwt_engine/final.gds: $(ENGINE)/final.def $(ECO1_LANE)/final.gds flow/gds_merge.py
-	@echo "GDS of pwt_engine, revision eco1"
+$(ECO)/eco1/pwt_engine/gds.stamp: $(ENGINE)/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE_VIEWS)/pwt_lane.lef FORCE
 	@mkdir -p $(dir $@)
+	@$(STAMP) $@ $(ENGINE)/final.def $(ECO1_LANE)/final.gds $(ECO1_LANE_VIEWS)/pwt_lane.lef flow/gds_merge.py
+$(ECO)/eco1/pwt_engine/final.gds: $(ECO)/eco1/pwt_engine/gds.stamp
+	@echo "GDS of pwt_engine, revision eco1"
 	@$(GDS_MERGE) -rd def=$(ENGINE)/final.def -rd gds=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
 	  -rd libraries="$(CELL_GDS) $(ECO1_LANE)/final.gds" -rd empty="$(EMPTY_CELLS)" > $(dir $@)gds.log 2>&1
 
@@ -142,8 +171,12 @@ signoff-eco: eco-revisions
 
 # Views of the changed engine, as the base engine's
 ECO2_ENGINE_VIEWS := $(ECO2_ENGINE)/views
-$(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.lef flow/views.tcl flow/write_sdc.tcl
+$(ECO2_ENGINE_VIEWS)/views.stamp: $(ECO2_ENGINE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.lef FORCE
 	@mkdir -p $(ECO2_ENGINE_VIEWS)
+	@$(STAMP) $@ $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/final.spef $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib \
+	  $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib flow/views.tcl flow/write_sdc.tcl \
+	  flow/read_design.tcl $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+$(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE_VIEWS)/views.stamp
 	@for corner in slow typical fast; do \
 	  echo "timing view of pwt_engine, revision eco2, $$corner corner"; \
 	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
