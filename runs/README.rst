@@ -43,8 +43,9 @@ engine-07   routed            +21.0  0     +12.0 3        0     594.0 x 282.7 M8
                                                                                centred;
                                                                                ``engine-07-route.png``
 engine-08   routed            +11.6  0     +12.1 4        0     594.0 x 282.7 M7 at 2.7 um over the lanes
+engine-09   routed            +18.5  0     +12.1 3        0     594.0 x 282.7 clock skew bound 25 ps
 eco1-01     late change, lane +1.5   0     +5.1  --       0     185.8 x 123.9 rounding, second patch;
                                                                                first one -519.2 ps
-eco2-01     late change,      +11.6  0     +12.1 --       0     594.0 x 282.7 credit check, 2 cells
+eco2-01     late change,      +18.4  0     +12.1 --       0     594.0 x 282.7 credit check, 2 cells
             engine
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================

@@ -1,7 +1,7 @@
 eco2-01: the credit change in the routed engine
 ===============================================
 
-``make eco2`` on the frozen engine of ``engine-08``, with the lanes of
+``make eco2`` on the frozen engine of ``engine-09``, with the lanes of
 revision eco1: the patched engine RTL synthesized with the base settings, the
 engine's scan chains carried over, the netlist taken into the routed
 database, then the routed repair, fill and GDS.
@@ -10,16 +10,16 @@ database, then the routed repair, fill and GDS.
 
   ECO-0020 Of 21642 inputs of registers, blocks and output ports 0 get another signal.
            0 gates of the new netlist come, 1 signals are mended by a few gates
-  ECO-0023 Of 32283 cells 0 go and 2 come; 1 pins of cells that stay change nets
+  ECO-0023 Of 32506 cells 0 go and 2 come; 1 pins of cells that stay change nets
 
 The change became one AND4 and one OR2 on the credit check, and no other cell
 changed. The routed repair found no setup or hold miss, and the router none
 of its rules broken.
 
 =================================== =============== ===============
-figure                              engine-08       eco2
+figure                              engine-09       eco2
 =================================== =============== ===============
-worst setup slack, slow (flow)      +11.6 ps        +11.6 ps
+worst setup slack, slow (flow)      +18.5 ps        +18.4 ps
 worst hold slack, fast (flow)       +12.1 ps        +12.1 ps
 cells added                         --              2
 router violations                   0               0

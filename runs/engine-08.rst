@@ -18,4 +18,6 @@ own drop check, VDD / VSS           0.97% / 1.42%   0.81% / 0.93%
 sign-off drop, ``--only power,ir``  2.56% / 2.42%   1.86%, worst rail
 =================================== =============== ===============
 
-The whole sign-off of this layout is ``signoff-engine-05``.
+Its whole sign-off (``signoff-engine-05``) was stopped after 25 minutes, with
+every check up to the drop passed (the drop at 1.86%), when ``engine-09``
+replaced this layout.

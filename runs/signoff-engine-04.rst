@@ -22,7 +22,8 @@ read 0.97% and 1.42% on the same layout. ``engine-08`` then ran M7 at half
 the pitch over the lanes, where no engine signal uses M7, and a run of the
 power and drop checks alone on it (``--only power,ir``) read 1.86%, within
 the engine's 2.0%. The ``tool:`` row was removed, and ``engine-08`` went to a
-whole run of its own (``signoff-engine-05``).
+whole run of its own (``signoff-engine-05``, stopped when ``engine-09``
+replaced the layout).
 
 ================================ ================== ==================
 figure                           signoff-engine-03  signoff-engine-04
