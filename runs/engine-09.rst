@@ -26,6 +26,10 @@ worst hold slack, fast (flow)       +12.1 ps        +12.1 ps
 router violations                   0               0
 =================================== =============== ===============
 
-The engine-09 clock figures come from the flow's own parasitics; the check on
-the sign-off's follows its whole run (``signoff-engine-06``). The layout
+The engine-09 clock figures above come from the flow's own parasitics. On the
+sign-off's netlists and parasitics (``signoff-engine-06``) the engine's
+registers see the clock from 524.9 to 549.5 ps, 24.6 ps apart, so the skew
+now meets the project's limit but the latest register misses the project's
+545 ps by 4.5 ps; ``engine-08`` met that limit (536.2 ps) and missed the
+skew. Both stand in ``signoff/pending`` under ``clock_latency``. The layout
 comes out the same at 4 and 8 threads.
