@@ -6,14 +6,14 @@ the routed databases of the frozen base revision. The base RTL, scripts and
 databases stay as they are, so ``make`` still rebuilds the base, and each
 change is a patch under ``eco/`` that the build applies to a copy.
 
-======== ========= ================================================ ==================================
-revision level     change                                           patch
-======== ========= ================================================ ==================================
-eco1     pwt_lane  narrowing rounds to nearest, ties away from      ``eco/eco1_rounding.patch``
-                   zero, then saturates
-eco2     pwt_engine the merge stops while fewer than two output     ``eco/eco2_credit_reserve.patch``
-                   credits remain; lanes as in eco1
-======== ========= ================================================ ==================================
+======== ========== ================================================ ==================================
+revision level      change                                           patch
+======== ========== ================================================ ==================================
+eco1     pwt_lane   narrowing rounds to nearest, ties away from      ``eco/eco1_rounding.patch``
+                    zero, then saturates
+eco2     pwt_engine the merge stops while fewer than two output      ``eco/eco2_credit_reserve.patch``
+                    credits remain; lanes as in eco1
+======== ========== ================================================ ==================================
 
 Revision eco1 changes only the lane. The engine of eco1 is the frozen engine
 database around the changed lanes, so only its GDS is merged again. Revision

@@ -36,7 +36,8 @@ static IR drop            0.90% (limit 1.0%)
 power                     89.1 mW
 placed cells              29,695
 router violations         0
-DRC                       no class beyond a stock block's, 50 of 247 windows
+DRC                       no class beyond      50 of 247 windows
+                          a stock block's
 ========================= ==================== ================
 
 Hold at the fast corner came out 1.5 ps below the flow's own figure. Flat

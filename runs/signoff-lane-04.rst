@@ -30,7 +30,8 @@ static IR drop               0.94%            1.0%
 power                        89.1 mW
 placed cells                 30,598           56,000
 router violations            0                0
-DRC                          no class beyond a stock block's, 50 of 247 windows
+DRC                          no class beyond  50 of 247 windows
+                             a stock block's
 ============================ ================ ==================
 
 Hold has the least margin. Flat timing with the engine around the lane can
