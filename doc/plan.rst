@@ -344,3 +344,22 @@ Two functional changes follow the base revision on its routed databases.
 The narrowing stage is its own module with a registered output, and the
 credit check is one comparison beside the credit counter, so both changes
 stay local.
+
+RTL freeze
+----------
+
+The RTL of the base revision is frozen at commit ``a0f0aae`` ("Start the RTL's
+assertions at the first reset"), the last commit that changed ``rtl/``. Both
+levels' layouts, sign-off runs and the project's own checks from
+``engine-07`` and ``lane-08`` on are built from it. A later change to the RTL
+needs a reason from a report, a review or a failing test, and comes as a late
+change: a patch under ``eco/`` that the build applies to a copy, so that the
+frozen RTL still rebuilds its databases.
+
+One point was weighed and left as it is. With one translator a lane never
+reaches the accumulator bank's same-address forward path or the sequencer's
+second-entry path. Both serve ``TRANSLATORS`` = 2, the lane stays far within
+its cell ceiling with them (30,598 cells against 56,000), and no report,
+review or failing test asks for their removal. The mutant that survives in
+the forward path is listed in the verification plan; a survivor is answered
+by a test, not by a change to the design.

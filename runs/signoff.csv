@@ -4,19 +4,19 @@ pwt_engine,bench_steady_end_ns,66936
 pwt_engine,bench_steady_start_ns,46459
 pwt_engine,bench_translators,1
 pwt_engine,box_interval_times_translators,2048
-pwt_engine,cell_area_um2,3614.12
+pwt_engine,cell_area_um2,3672.79
 pwt_engine,core_area_um2,166029
 pwt_engine,die_area_um2,167918
 pwt_engine,excepted_endpoints,344
 pwt_engine,exceptions,14
-pwt_engine,hold_slack_ns,0.007606
+pwt_engine,hold_slack_ns,0.010293
 pwt_engine,max_delays_ns,10.909
 pwt_engine,period_ns,0.909
-pwt_engine,power_mw,536.313
-pwt_engine,setup_slack_ns,0.029859
+pwt_engine,power_mw,536.479
+pwt_engine,setup_slack_ns,0.027202
 pwt_engine,synth_cells,17750
 pwt_engine,timed_endpoints,22855
-pwt_engine,wire_length_um,306123
+pwt_engine,wire_length_um,308605
 pwt_lane,bench_box_interval_cycles,2048
 pwt_lane,bench_steady_end_ns,66936
 pwt_lane,bench_steady_start_ns,46459
