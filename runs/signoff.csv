@@ -33,3 +33,19 @@ pwt_lane,setup_slack_ns,0.038007
 pwt_lane,synth_cells,26940
 pwt_lane,timed_endpoints,29128
 pwt_lane,wire_length_um,224690
+pwt_lane_eco1,bench_box_interval_cycles,2048
+pwt_lane_eco1,bench_steady_end_ns,66936
+pwt_lane_eco1,bench_steady_start_ns,46459
+pwt_lane_eco1,bench_translators,1
+pwt_lane_eco1,cell_area_um2,5170.62
+pwt_lane_eco1,core_area_um2,22357
+pwt_lane_eco1,die_area_um2,23021.2
+pwt_lane_eco1,excepted_endpoints,0
+pwt_lane_eco1,exceptions,4
+pwt_lane_eco1,hold_slack_ns,0.002675
+pwt_lane_eco1,period_ns,0.909
+pwt_lane_eco1,power_mw,89.0995
+pwt_lane_eco1,setup_slack_ns,0.021175
+pwt_lane_eco1,synth_cells,27284
+pwt_lane_eco1,timed_endpoints,29128
+pwt_lane_eco1,wire_length_um,226609
