@@ -45,7 +45,7 @@ proc top_reference {clock} {
     lappend found [list [get_full_name $pin] [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2}]]
   }
   if {![llength $found]} {
-    error "flat_timing: no register of the top's own on $clock"
+    error "flat_timing: no register of the top's own on [get_name $clock]"
   }
   set mean [expr {[tcl::mathop::+ {*}[lmap item $found {lindex $item 1}]] / [llength $found]}]
   set best [lindex [lsort -real -index 1 [lmap item $found {list [lindex $item 0] [expr {abs([lindex $item 1] - $mean)}]}]] 0 0]

@@ -52,11 +52,12 @@ module pwt_engine (clk,
  assign le_first = 1'b0;
  assign le_data = 128'd0;
  assign le_tx_up = 1'b0;
- assign ring_out_valid = 1'b0;
  assign ring_out_data = 32'd0;
  assign scan_out = 29'd0;
  DFFHQNx1_ASAP7_75t_L take (.CLK(clk), .D(launch), .QN(launch));
  DFFHQNx1_ASAP7_75t_L give (.CLK(clk), .D(returned[0]), .QN(le_valid));
+ // The ring's register, which gives the ring clock a register of the engine's own
+ DFFHQNx1_ASAP7_75t_L ring_hold (.CLK(ring_clk), .D(ring_in_valid), .QN(ring_out_valid));
  pwt_lane u_lane_xpos (.clk(clk), .bc_valid(launch), .lc_valid(returned[0]));
  pwt_lane u_lane_xneg (.clk(clk), .bc_valid(launch), .lc_valid(returned[1]));
  pwt_lane u_lane_ypos (.clk(clk), .bc_valid(launch), .lc_valid(returned[2]));
