@@ -335,6 +335,32 @@ reaches the credit limit, and the change rests on it and on the assertion;
 no test was added for it. Continuous integration runs both revisions'
 benches (``make ci-eco``).
 
+The sign-off of the eco1 lane (``signoff-lane-eco1-01``) left one mutant in
+the new logic: ``at_top`` held at 0, so a value that shifts to exactly
++32767 and rounds up wraps to -32768 without saturating. The cases never
+reached that value, nor the branch where -32769 rounds up to -32768. The
+revisions' ``directed`` run now ends with a phase of its own, written only
+with rounding, so the base cases are unchanged. Lane 0 alone holds the
+slot, with tables that make each row of the exponential-to-local sum
+``4 E[0] + (j - 4) E[1]`` at an ``e2l`` shift of 2:
+
+=========== ===================================== ===============================
+source      narrowed sums                         expected result
+=========== ===================================== ===============================
+0x981       imaginary 131,064 to 131,071          rows 6 and 7 give 0x7fff and
+                                                  the saturation flag
+0x983       the same in the real part             as above
+0x985       -131,076 to -131,069, both parts      -131,073 gives -32,768 without
+                                                  saturation, -131,074 saturates
+0x987       multipole sum 65,535 (``m2e`` shift   every row 0x7fff
+            of 1)
+=========== ===================================== ===============================
+
+With the mutant put into a scratch copy of the revision's RTL, ``directed``
+failed on the header's saturation flag and on 0x8000 in place of 0x7fff,
+with the mutant in both parts and in each part alone. The eco1 and eco2
+benches pass with the new phase.
+
 Readings of the specification
 -----------------------------
 

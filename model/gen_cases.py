@@ -531,6 +531,47 @@ def directed_lane_saturation(case, plus, minus):
     lane_saturation_round(case, 0x770, plus, minus, alone, (7, 0, 1, 2, 3, 4, 5, 6))
 
 
+ROUNDING_OFFSET = 30
+
+
+def directed_rounding(case):
+    """Rounded sums at both ends of the 16-bit range, from lane 0 alone.
+
+    With these tables E[0] is 2 M[0] + M[2] narrowed by 1 and E[1] is M[1]. The factors of
+    the offset pass these two terms on and drop the rest, so row j of the result is
+    4 E[0] + (j - 4) E[1] narrowed by 2. The other lanes hold no terms of the slot and add
+    zero in the merge.
+    """
+    case.write(ALL, CONTROL, 0)
+    case.load(ALL, 0, 0, [pm.pack16(2, 0), pm.pack16(1, 0)])
+    case.load(ALL, 0, 4, [pm.pack16(2, 0) << 32, 0])
+    for row in range(pm.COEFFS):
+        case.load(ALL, 1, 32 * row, [pm.pack16(row - 4, 0) << 32 | pm.pack16(4, 0)])
+    one = pm.pack16(1, 0)
+    load_offset(case, ALL, ROUNDING_OFFSET, [one << 32 | one] + [0] * 31)
+    case.write(ALL, SHIFT, shift_word(1, 2, 0, 0))
+    case.write(ALL, CONTROL, 1)
+
+    # Rows 6 and 7 of the first two sweeps are 4 * 32767 + 2 and + 3, so they round up
+    # from +32767 and must clip. The third crosses -32769 in both parts, where -131073
+    # rounds back to -32768 and -131074 clips.
+    sweeps = [
+        ((0, 32767), (0, 1)),
+        ((32767, 0), (1, 0)),
+        ((-32768, -32768), (1, -1)),
+    ]
+    for slot, (first, second) in enumerate(sweeps):
+        coeffs = [first, second] + [(0, 0)] * 6
+        case.source(0x981 + 2 * slot, [1, 0, 0, 0, 0, 0], coeffs,
+                    [[(ROUNDING_OFFSET, slot)], [], [], [], [], []])
+        case.close(slot, 0x982 + 2 * slot)
+
+    # multipole sum 65535 in both parts, which rounds up from +32767 and clips
+    coeffs = [(32767, 32767), (0, 0), (1, 1)] + [(0, 0)] * 5
+    case.source(0x987, [1, 0, 0, 0, 0, 0], coeffs, [[(ROUNDING_OFFSET, 3)], [], [], [], [], []])
+    case.close(3, 0x988)
+
+
 def case_directed():
     case = Case("directed", seed=21)
     offsets = (2, 7, 13)
@@ -588,6 +629,12 @@ def case_directed():
     case.source(0x905, [3] * 6, [(32767, 32767)] * 8, [[(6, 5), (2, 5), (7, 5)]] * 6)
     case.close(5, 0x906)
     final_checks(case)
+
+    # narrowing of late change 1 at +32767 and -32769
+    if ROUNDING:
+        case.new_phase()
+        directed_rounding(case)
+        final_checks(case)
     return case
 
 
