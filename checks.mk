@@ -41,17 +41,20 @@ include tools/checks.mk
 
 .PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir check-ir-bad check-bad
 
-CHECKS := build/checks
+CHECKS ?= build/checks
 
-# Sign-off's netlists and parasitics of each level, or before routing the placed ones (CHECK_STAGE=placed)
+# Sign-off's netlists and parasitics of each level, or before routing the placed ones (CHECK_STAGE=placed).
+# A late-change revision names its own sign-off runs and output folder (make checks-eco1, checks-eco2).
 CHECK_STAGE ?= final
+CHECK_LANE_RUN ?= build/signoff/pwt_lane
+CHECK_ENGINE_RUN ?= build/signoff/pwt_engine
 ifeq ($(CHECK_STAGE),final)
-CHECK_LANE_NETLIST := build/signoff/pwt_lane/layout/final.v
-CHECK_ENGINE_NETLIST := build/signoff/pwt_engine/layout/final.v
-CHECK_LANE_SPEF := build/signoff/pwt_lane/parasitics/{corner}.spef
-CHECK_ENGINE_SPEF := build/signoff/pwt_engine/parasitics/{corner}.spef
-CHECK_LANE_DEF := build/signoff/pwt_lane/layout/final.def
-CHECK_ENGINE_DEF := build/signoff/pwt_engine/layout/final.def
+CHECK_LANE_NETLIST := $(CHECK_LANE_RUN)/layout/final.v
+CHECK_ENGINE_NETLIST := $(CHECK_ENGINE_RUN)/layout/final.v
+CHECK_LANE_SPEF := $(CHECK_LANE_RUN)/parasitics/{corner}.spef
+CHECK_ENGINE_SPEF := $(CHECK_ENGINE_RUN)/parasitics/{corner}.spef
+CHECK_LANE_DEF := $(CHECK_LANE_RUN)/layout/final.def
+CHECK_ENGINE_DEF := $(CHECK_ENGINE_RUN)/layout/final.def
 else
 CHECK_LANE_NETLIST := $(CHECKS)/pwt_lane/place.v
 CHECK_ENGINE_NETLIST := $(CHECKS)/pwt_engine/place.v
@@ -99,8 +102,9 @@ check-m6:
 # The engine's share of the static drop with each lane's power drawn along its supply straps
 IR_CONFIG ?= signoff/pwt_engine.common.toml
 IR_ODB ?= $(ENGINE)/final.odb
-ir_inputs = --odb $(IR_ODB) --engine-def $(ENGINE)/final.def --lane-def $(CHECK_LANE_DEF) \
-  --lane-lef $(LANE)/views/pwt_lane.lef --memory-lefs "$(MEMORY_LEFS)" --lane-report build/signoff/pwt_lane/report.json \
+IR_ENGINE_DEF ?= $(ENGINE)/final.def
+ir_inputs = --odb $(IR_ODB) --engine-def $(IR_ENGINE_DEF) --lane-def $(CHECK_LANE_DEF) \
+  --lane-lef $(LANE)/views/pwt_lane.lef --memory-lefs "$(MEMORY_LEFS)" --lane-report $(CHECK_LANE_RUN)/report.json \
   --config $(IR_CONFIG) --limits signoff/pwt_engine.limits.toml --lane-limits signoff/pwt_lane.limits.toml \
   --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS) $(LANE)/views/pwt_lane_typical.lib" --sdc constraints/pwt_engine.func.sdc \
   --rc $(PLATFORM)/setRC.tcl

@@ -7,7 +7,7 @@
 # eco1 changes the lane; eco2 adds the engine's change to it. As in the base flow, each stage runs
 # again only when its stamp, the content of its inputs, changes.
 
-.PHONY: eco1 eco2 eco-revisions signoff-eco
+.PHONY: eco1 eco2 eco-revisions signoff-eco checks-eco1 checks-eco2
 
 ECO := build/eco
 .PRECIOUS: $(ECO)/%/source.stamp $(ECO)/%/source/done $(ECO)/%/design.stamp
@@ -168,6 +168,14 @@ signoff-eco: eco-revisions
 	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS)
+
+# The project's own checks on each revision's sign-off data; eco1 keeps the base engine
+checks-eco1:
+	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco1 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
+	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco1
+checks-eco2:
+	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco2 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
+	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco2 IR_ODB=$(ECO2_ENGINE)/final.odb IR_ENGINE_DEF=$(ECO2_ENGINE)/final.def
 
 # Views of the changed engine, as the base engine's
 ECO2_ENGINE_VIEWS := $(ECO2_ENGINE)/views
