@@ -534,13 +534,21 @@ def directed_lane_saturation(case, plus, minus):
 ROUNDING_OFFSET = 30
 
 
+def every_lane(case, tag, coeffs):
+    """One SOURCE that gives each lane its own slot, then a CLOSE of each of those slots."""
+    lists = [[(ROUNDING_OFFSET, lane)] for lane in range(pm.LANES)]
+    case.source(tag, [1] * pm.LANES, coeffs, lists)
+    for lane in range(pm.LANES):
+        case.close(lane, tag + 1 + lane)
+
+
 def directed_rounding(case):
-    """Rounded sums at both ends of the 16-bit range, from lane 0 alone.
+    """Rounded sums at both ends of the 16-bit range, in every lane.
 
     With these tables E[0] is 2 M[0] + M[2] narrowed by 1 and E[1] is M[1]. The factors of
     the offset pass these two terms on and drop the rest, so row j of the result is
-    4 E[0] + (j - 4) E[1] narrowed by 2. The other lanes hold no terms of the slot and add
-    zero in the merge.
+    4 E[0] + (j - 4) E[1] narrowed by 2. Lane i alone holds terms of slot i, and the other
+    lanes add zero to it in the merge.
     """
     case.write(ALL, CONTROL, 0)
     case.load(ALL, 0, 0, [pm.pack16(2, 0), pm.pack16(1, 0)])
@@ -560,16 +568,38 @@ def directed_rounding(case):
         ((32767, 0), (1, 0)),
         ((-32768, -32768), (1, -1)),
     ]
-    for slot, (first, second) in enumerate(sweeps):
-        coeffs = [first, second] + [(0, 0)] * 6
-        case.source(0x981 + 2 * slot, [1, 0, 0, 0, 0, 0], coeffs,
-                    [[(ROUNDING_OFFSET, slot)], [], [], [], [], []])
-        case.close(slot, 0x982 + 2 * slot)
+    for index, (first, second) in enumerate(sweeps):
+        every_lane(case, 0x980 + 8 * index, [first, second] + [(0, 0)] * 6)
 
     # multipole sum 65535 in both parts, which rounds up from +32767 and clips
-    coeffs = [(32767, 32767), (0, 0), (1, 1)] + [(0, 0)] * 5
-    case.source(0x987, [1, 0, 0, 0, 0, 0], coeffs, [[(ROUNDING_OFFSET, 3)], [], [], [], [], []])
-    case.close(3, 0x988)
+    every_lane(case, 0x998, [(32767, 32767), (0, 0), (1, 1)] + [(0, 0)] * 5)
+
+
+# r[j] of each row of table 1, and p of each SOURCE
+STICKY_ROWS = (0, 1, 2, 3, 12, 13, 14, 15)
+STICKY_STEPS = (0, 4, 8, 12, 14)
+
+
+def directed_sticky(case):
+    """Negative sums just past a tie, with one dropped bit set, in every lane.
+
+    The result shift is 31, and row j of table 1 holds -32768 for term 0 and
+    -32768 + 2^r[j] for term 1 in both parts. A SOURCE with E[0] = 32768 - 2^p and
+    E[1] = 2^p then gives -2^30 + 2^(r[j] + p) in both parts of row j. That sum has the
+    rounding bit 30 set and only bit r[j] + p below it, so it rounds up to 0 and reads
+    as -1 when that bit of the sticky term is lost. The five SOURCEs reach bits 0 to 29,
+    which are every bit under the rounding bit at this shift.
+    """
+    case.write(ALL, CONTROL, 0)
+    for row, low in enumerate(STICKY_ROWS):
+        term_one = -32768 + (1 << low)
+        case.load(ALL, 1, 32 * row, [pm.pack16(term_one, term_one) << 32 | pm.pack16(-32768, -32768)])
+    case.write(ALL, SHIFT, shift_word(1, 31, 0, 0))
+    case.write(ALL, CONTROL, 1)
+
+    for index, step in enumerate(STICKY_STEPS):
+        coeffs = [((1 << 15) - (1 << step), 0), (1 << step, 0)] + [(0, 0)] * 6
+        every_lane(case, 0x9A0 + 8 * index, coeffs)
 
 
 def case_directed():
@@ -634,6 +664,11 @@ def case_directed():
     if ROUNDING:
         case.new_phase()
         directed_rounding(case)
+        final_checks(case)
+
+        # sticky bits of the rounding, with the tables of the phase before
+        case.new_phase()
+        directed_sticky(case)
         final_checks(case)
     return case
 

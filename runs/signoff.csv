@@ -17,6 +17,23 @@ pwt_engine,setup_slack_ns,0.027202
 pwt_engine,synth_cells,17750
 pwt_engine,timed_endpoints,22855
 pwt_engine,wire_length_um,308605
+pwt_engine_eco2,bench_box_interval_cycles,2048
+pwt_engine_eco2,bench_steady_end_ns,66936
+pwt_engine_eco2,bench_steady_start_ns,46459
+pwt_engine_eco2,bench_translators,1
+pwt_engine_eco2,box_interval_times_translators,2048
+pwt_engine_eco2,cell_area_um2,3672.98
+pwt_engine_eco2,core_area_um2,166029
+pwt_engine_eco2,die_area_um2,167918
+pwt_engine_eco2,excepted_endpoints,344
+pwt_engine_eco2,exceptions,14
+pwt_engine_eco2,hold_slack_ns,0.010293
+pwt_engine_eco2,max_delays_ns,10.909
+pwt_engine_eco2,period_ns,0.909
+pwt_engine_eco2,setup_slack_ns,0.027134
+pwt_engine_eco2,synth_cells,17712
+pwt_engine_eco2,timed_endpoints,22855
+pwt_engine_eco2,wire_length_um,308657
 pwt_lane,bench_box_interval_cycles,2048
 pwt_lane,bench_steady_end_ns,66936
 pwt_lane,bench_steady_start_ns,46459

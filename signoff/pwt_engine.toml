@@ -6,6 +6,10 @@ synth = "build/pwt_engine/synth.v"
 def = "build/pwt_engine/final.def"
 gds = "build/pwt_engine/final.gds"
 
+# The workload runs ring_clk at the functional mode's 10 ns; the bump sources are in the common file
+[power]
+workload = "test=workload +ring_ns=10"
+
 # The lane is a hardened partition, used here through its abstract
 [[macro]]
 name = "pwt_lane"

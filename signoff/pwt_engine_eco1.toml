@@ -7,6 +7,10 @@ synth = "build/pwt_engine/synth.v"
 def = "build/pwt_engine/final.def"
 gds = "build/eco/eco1/pwt_engine/final.gds"
 
+# The workload run reads the revision's own cases, and its name says so; ring_clk at 10 ns
+[power]
+workload = "test=workload,cases=cases +ring_ns=10"
+
 # The engine level itself does not change in this revision, only the lanes inside it
 [frozen]
 start = "build/pwt_engine/final.def"
