@@ -337,29 +337,42 @@ benches (``make ci-eco``).
 
 The sign-off of the eco1 lane (``signoff-lane-eco1-01``) left one mutant in
 the new logic: ``at_top`` held at 0, so a value that shifts to exactly
-+32767 and rounds up wraps to -32768 without saturating. The cases never
-reached that value, nor the branch where -32769 rounds up to -32768. The
-revisions' ``directed`` run now ends with a phase of its own, written only
-with rounding, so the base cases are unchanged. Lane 0 alone holds the
-slot, with tables that make each row of the exponential-to-local sum
-``4 E[0] + (j - 4) E[1]`` at an ``e2l`` shift of 2:
++32767 and rounds up wraps to -32768 without saturating. The first engine
+run of eco2 left another: one bit of the sticky term lost in one lane, so a
+negative value just past a tie reads as the tie and is not rounded up. The
+cases reached neither, nor the branch where -32769 rounds up to -32768.
+
+The revisions' ``directed`` run now ends with two phases of their own,
+written only with rounding, so the base cases are unchanged. In both, each
+SOURCE gives lane i a single entry on slot i, and every slot is then closed,
+so each lane's narrowing shows alone at the output. The tables make row j of
+the exponential-to-local sum ``4 E[0] + (j - 4) E[1]`` in the first phase,
+at an ``e2l`` shift of 2:
 
 =========== ===================================== ===============================
-source      narrowed sums                         expected result
+sources     narrowed sums                         expected result
 =========== ===================================== ===============================
-0x981       imaginary 131,064 to 131,071          rows 6 and 7 give 0x7fff and
+0x980       imaginary 131,064 to 131,071          rows 6 and 7 give 0x7fff and
                                                   the saturation flag
-0x983       the same in the real part             as above
-0x985       -131,076 to -131,069, both parts      -131,073 gives -32,768 without
+0x988       the same in the real part             as above
+0x990       -131,076 to -131,069, both parts      -131,073 gives -32,768 without
                                                   saturation, -131,074 saturates
-0x987       multipole sum 65,535 (``m2e`` shift   every row 0x7fff
+0x998       multipole sum 65,535 (``m2e`` shift   every row 0x7fff
             of 1)
 =========== ===================================== ===============================
 
-With the mutant put into a scratch copy of the revision's RTL, ``directed``
-failed on the header's saturation flag and on 0x8000 in place of 0x7fff,
-with the mutant in both parts and in each part alone. The eco1 and eco2
-benches pass with the new phase.
+The second phase narrows at a shift of 31. Five SOURCEs with
+``E[0] = 32768 - 2^p`` and ``E[1] = 2^p`` (p of 0, 4, 8, 12 and 14) against
+rows that hold -32768 and ``-32768 + 2^r`` give ``-2^30 + 2^(r + p)`` in both
+parts. Each must round up to 0, and reads -1 when the sticky bit ``r + p``
+is lost. Together they set every bit from 0 to 29, which are all the bits
+below the rounding bit that a 5-bit shift can reach.
+
+Mutants put by hand into a scratch copy of the revision's RTL all failed
+``directed``. These were ``at_top`` held at 0 in both parts, in each part
+alone and in the real part of lane 4, and sticky bit 6 (real, lane 5), bit 0
+(imaginary, lane 3) and bit 29 (imaginary, lane 1) stuck at 0. The eco1 and
+eco2 benches pass with the new phases.
 
 Readings of the specification
 -----------------------------
