@@ -11,11 +11,8 @@ gds = "build/eco/eco1/pwt_engine/final.gds"
 [power]
 workload = "test=workload,cases=cases +ring_ns=10"
 
-# The engine level itself does not change in this revision, only the lanes inside it
-[frozen]
-start = "build/pwt_engine/final.def"
-keep = ["netlist", "placement", "clock_tree", "ports", "pins", "outline"]
-reason = "late change 1 changes only the lane"
+# No frozen check here: the engine's layout is the base engine's own DEF, unchanged, which sign-off
+# refuses to compare with itself. The lanes' change is held to its frozen check in pwt_lane_eco1.
 
 # The lane of revision eco1, used here through its abstract
 [[macro]]
