@@ -168,6 +168,7 @@ signoff-eco: eco-revisions
 	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS)
 	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS)
+	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
 checks-eco1:
