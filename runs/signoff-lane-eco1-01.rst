@@ -51,5 +51,12 @@ covered either (``pwt_narrow_round.sv`` lines 35 and 36). The revisions'
 ``directed`` run has since gained a phase that reaches both and catches the
 mutant (``doc/verification.rst``, Late changes). This run predates it.
 
+With those phases, a run of the bench, coverage and mutants alone
+(``--only lock,design,bench,coverage,mutants``, commit ``2e18a6d``, output
+``build/so-eco1-lane-mutants``) drew the same mutants. It caught 27 of 30,
+the rounding's survivor among them, and 18 of 20 in control logic. Lines and
+branches rose to 99.0% each, with both lines of the rounding covered. The
+whole sign-off of the lane was not run again, since its layout is unchanged.
+
 Not checked by this run: antennas (the kit has none), DRC outside the 50
 windows drawn, and the engine around this lane (``signoff-engine-eco1-01``).
