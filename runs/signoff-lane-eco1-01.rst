@@ -52,7 +52,7 @@ covered either (``pwt_narrow_round.sv`` lines 35 and 36). The revisions'
 mutant (``doc/verification.rst``, Late changes). This run predates it.
 
 With those phases, a run of the bench, coverage and mutants alone
-(``--only lock,design,bench,coverage,mutants``, commit ``2e18a6d``, output
+(``--only lock,design,bench,coverage,mutants``, commit ``cb33afd``, output
 ``build/so-eco1-lane-mutants``) drew the same mutants. It caught 27 of 30,
 the rounding's survivor among them, and 18 of 20 in control logic. Lines and
 branches rose to 99.0% each, with both lines of the rounding covered. The

@@ -17,6 +17,24 @@ pwt_engine,setup_slack_ns,0.027202
 pwt_engine,synth_cells,17750
 pwt_engine,timed_endpoints,22855
 pwt_engine,wire_length_um,308605
+pwt_engine_eco1,bench_box_interval_cycles,2048
+pwt_engine_eco1,bench_steady_end_ns,66936
+pwt_engine_eco1,bench_steady_start_ns,46459
+pwt_engine_eco1,bench_translators,1
+pwt_engine_eco1,box_interval_times_translators,2048
+pwt_engine_eco1,cell_area_um2,3672.79
+pwt_engine_eco1,core_area_um2,166029
+pwt_engine_eco1,die_area_um2,167918
+pwt_engine_eco1,excepted_endpoints,344
+pwt_engine_eco1,exceptions,14
+pwt_engine_eco1,hold_slack_ns,0.010293
+pwt_engine_eco1,max_delays_ns,10.909
+pwt_engine_eco1,period_ns,0.909
+pwt_engine_eco1,power_mw,536.615
+pwt_engine_eco1,setup_slack_ns,0.027202
+pwt_engine_eco1,synth_cells,17750
+pwt_engine_eco1,timed_endpoints,22855
+pwt_engine_eco1,wire_length_um,308605
 pwt_engine_eco2,bench_box_interval_cycles,2048
 pwt_engine_eco2,bench_steady_end_ns,66936
 pwt_engine_eco2,bench_steady_start_ns,46459
