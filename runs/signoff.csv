@@ -48,6 +48,7 @@ pwt_engine_eco2,exceptions,14
 pwt_engine_eco2,hold_slack_ns,0.010293
 pwt_engine_eco2,max_delays_ns,10.909
 pwt_engine_eco2,period_ns,0.909
+pwt_engine_eco2,power_mw,536.615
 pwt_engine_eco2,setup_slack_ns,0.027134
 pwt_engine_eco2,synth_cells,17712
 pwt_engine_eco2,timed_endpoints,22855
