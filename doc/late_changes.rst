@@ -51,7 +51,12 @@ Each revision has its own sign-off configuration
 (``signoff/pwt_lane_eco1.toml``, ``signoff/pwt_engine_eco1.toml``,
 ``signoff/pwt_engine_eco2.toml``) with the base limits, a ``[frozen]`` table
 against the base database and a goal of at most 1% of the level's cells
-moved. ``make signoff-eco`` runs them one level at a time.
+moved. The engine of eco1 is the exception. Its layout is the base engine's
+own, which sign-off will not compare with itself, so it has no frozen table.
+Each engine configuration names its own power workload, because the
+revisions' bench runs carry their cases folder in their names. ``make
+signoff-eco`` runs them one level at a time, and then the project's own
+checks on each revision (``make checks-eco1``, ``make checks-eco2``).
 
 The narrowing change
 --------------------
