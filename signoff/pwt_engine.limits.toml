@@ -82,3 +82,8 @@ load_ff = 5
 figure = "box_interval_times_translators"
 value = "bench_box_interval_cycles * bench_translators"
 max = 2048
+
+# Outline at RTL freeze: two rows of three lanes on the spine, channels of at most 12 um, 594.0 x 282.69 um
+[[goal]]
+figure = "die_area_um2"
+max = 168500

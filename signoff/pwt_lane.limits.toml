@@ -33,3 +33,8 @@ uncertainty_ns = [0.008, 0.027]
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeregfile_128x64 = 2.0
 macro_mw.fakeregfile_64x64 = 1.2
+
+# Outline at RTL freeze: 3:2 at 46% starting utilization, 185.76 x 123.93 um
+[[goal]]
+figure = "die_area_um2"
+max = 23100
