@@ -24,12 +24,12 @@ Second build
   new logic was checked alone against the model's narrowing on 202,016
   values before the build.
 
-::
-
-  ECO-0020 Of 28482 inputs of registers, blocks and output ports 33 get another signal.
-           254 gates of the new netlist come ... The solver proved 2798 nets equal
-  ECO-0023 Of 32668 cells 5 go and 298 come
-  ECO-0033 32613 of 32668 cells keep their places
+The netlist update found 33 of the 28,482 inputs of registers, blocks and
+output ports driven by another signal, all of them the narrowing registers'
+data inputs. It took 254 gates of the new netlist, proved 2,798 nets equal to
+nets already in the routed lane, removed 5 cells and added 298, and 32,613 of
+the 32,668 cells kept their places. The update's own log lines are in the
+tools' notes (``tools/README.rst``).
 
 =================================== =============== ===============
 figure                              first build     second build

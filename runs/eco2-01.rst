@@ -6,11 +6,11 @@ revision eco1: the patched engine RTL synthesized with the base settings, the
 engine's scan chains carried over, the netlist taken into the routed
 database, then the routed repair, fill and GDS.
 
-::
-
-  ECO-0020 Of 21642 inputs of registers, blocks and output ports 0 get another signal.
-           0 gates of the new netlist come, 1 signals are mended by a few gates
-  ECO-0023 Of 32506 cells 0 go and 2 come; 1 pins of cells that stay change nets
+The netlist update found none of the 21,642 inputs of registers, blocks and
+output ports driven by another signal. It mended one signal with a few gates,
+removed no cell and added 2, and one pin of a cell that stayed changed its
+net. The update's own log lines are in the tools' notes
+(``tools/README.rst``).
 
 The change became one AND4 and one OR2 on the credit check, and no other cell
 changed. The routed repair found no setup or hold miss, and the router none
