@@ -35,12 +35,18 @@ help:
 	@echo "make check-floorplan-bad             the check must find the faults of tests/cases"
 	@echo "make pwt_lane.gds | pwt_engine.gds   one level to its GDS, with every stage before"
 	@echo "make layouts                         both levels to GDS and their views"
-	@echo "make handoff                         GDS, LEF, Liberty, netlist, SPEF and SDC of both levels"
+	@echo "make handoff                         hand-off views of both levels in build/handoff/base, with a manifest:"
+	@echo "                                     GDS, LEF, pin order, netlist, Liberty and sign-off SPEF at SS, TT and FF,"
+	@echo "                                     standalone SDC of each mode; the SPEF need the sign-off runs (make signoff)"
+	@echo "make pwt_lane.handoff                one level of it, as is pwt_engine.handoff; HANDOFF_LANE_SIGNOFF=DIR"
+	@echo "                                     (HANDOFF_ENGINE_SIGNOFF) takes the SPEF from another sign-off output"
 	@echo "make route-pictures                  pictures of both routed levels"
 	@echo "make signoff                         both levels from the RTL, their sign-off and the project's checks,"
 	@echo "                                     then the late-change revisions and their sign-off"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
-	@echo "make eco-handoff                     hand-off views of the late-change revisions"
+	@echo "make eco-handoff                     the same for the late-change revisions, in build/handoff/eco1 and eco2,"
+	@echo "                                     the SPEF from their sign-off runs (make signoff-eco)"
+	@echo "make check-sdc-bad                   the standalone SDC check must find the faults of tests/cases/bad_sdc"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan
@@ -308,10 +314,9 @@ $(eval $(call layout_stages,pwt_engine,$(ENGINE),ENGINE))
 # ---------------------------------------------------------------- hand-off views, pictures and sign-off
 
 ENGINE_VIEWS := $(ENGINE)/views
-HANDOFF := build/handoff
 
-# Abstract, timing views and constraints of the routed engine, each corner in a session of its own
-pwt_engine.views: $(ENGINE_VIEWS)/pwt_engine.lef
+# Abstract, pin order, timing views and constraints of the routed engine, each corner in a session of its own
+pwt_engine.views: $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
 
 $(ENGINE_VIEWS)/views.stamp: $(ENGINE)/final.def FORCE
 	@$(STAMP) $@ $< $(ENGINE)/final.spef $(ENGINE_VIEW_FILES) flow/views.tcl flow/write_sdc.tcl flow/read_design.tcl \
@@ -330,25 +335,36 @@ $(ENGINE_VIEWS)/pwt_engine.lef: $(ENGINE_VIEWS)/views.stamp
 	    VIEW_SDC=$(ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
 	done
 
-# Every view that chip integration takes, by level: GDS, abstract, Liberty, netlist, parasitics, constraints
+# Pin order of a routed engine: $(1) its DEF, $(2) its views folder
+define engine_pins
+$(2)/pins.stamp: $(1) FORCE
+	@mkdir -p $(2)
+	@$$(STAMP) $$@ $(1) flow/pin_order.py
+$(2)/pwt_engine.pins: $(2)/pins.stamp
+	@python3 flow/pin_order.py $(1) $$@
+endef
+
+$(eval $(call engine_pins,$(ENGINE)/final.def,$(ENGINE_VIEWS)))
+
+# Every view that chip integration takes, by revision and level, in build/handoff/REVISION/LEVEL with the
+# revision's MANIFEST.txt. The SPEF are the sign-off's own extraction at each corner, so a level's hand-off
+# fails while its configuration has no whole sign-off run; the flow's final.spef is not delivered.
+HANDOFF := build/handoff
+SIGNOFF_RUNS ?= build/signoff
+HANDOFF_LANE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane
+HANDOFF_ENGINE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine
+HANDOFF_LEVEL = python3 flow/handoff.py --out $(HANDOFF)
+
 handoff: layouts
 	@$(MAKE) --no-print-directory pwt_lane.handoff pwt_engine.handoff
 
 pwt_lane.handoff: $(LANE)/final.gds $(LANE_VIEWS)/pwt_lane.lef
-	@mkdir -p $(HANDOFF)/pwt_lane
-	@cp $(LANE)/final.gds $(HANDOFF)/pwt_lane/pwt_lane.gds
-	@cp $(LANE)/final.v $(HANDOFF)/pwt_lane/pwt_lane.v
-	@cp $(LANE)/final.spef $(HANDOFF)/pwt_lane/pwt_lane.spef
-	@cp $(LANE_VIEWS)/pwt_lane.lef $(LANE_VIEWS)/pwt_lane.pins $(LANE_VIEWS)/pwt_lane_*.lib $(LANE_VIEWS)/*.sdc $(HANDOFF)/pwt_lane/
-	@echo "hand-off views of pwt_lane in $(HANDOFF)/pwt_lane"
+	@$(HANDOFF_LEVEL) --revision base --level pwt_lane --gds $(LANE)/final.gds --netlist $(LANE)/final.v \
+	  --layout $(LANE) --views $(LANE_VIEWS) --signoff $(HANDOFF_LANE_SIGNOFF)
 
-pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef
-	@mkdir -p $(HANDOFF)/pwt_engine
-	@cp $(ENGINE)/final.gds $(HANDOFF)/pwt_engine/pwt_engine.gds
-	@cp $(ENGINE)/final.v $(HANDOFF)/pwt_engine/pwt_engine.v
-	@cp $(ENGINE)/final.spef $(HANDOFF)/pwt_engine/pwt_engine.spef
-	@cp $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine_*.lib $(ENGINE_VIEWS)/*.sdc $(HANDOFF)/pwt_engine/
-	@echo "hand-off views of pwt_engine in $(HANDOFF)/pwt_engine"
+pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
+	@$(HANDOFF_LEVEL) --revision base --level pwt_engine --gds $(ENGINE)/final.gds --netlist $(ENGINE)/final.v \
+	  --layout $(ENGINE) --views $(ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_SIGNOFF)
 
 # Pictures of both routed levels
 route-pictures: $(LANE)/final.def $(ENGINE)/final.def

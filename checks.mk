@@ -33,13 +33,14 @@ ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json
 	@signoff run signoff/pwt_engine_eco2.toml --only lock,design,bench --out build/so-ci-eco2 -j 2
 
 # everything that continuous integration runs; the four groups run side by side
-ci: model check-floorplan-bad check-bad
+ci: model check-floorplan-bad check-bad check-sdc-bad
 	@$(MAKE) --no-print-directory -j 4 ci-signoff-engine ci-signoff-lane ci-early ci-eco
 # ---------------------------------------------------------------- project checks
 
 include tools/checks.mk
 
-.PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir check-ir-bad check-bad
+.PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir check-ir-bad check-bad \
+  check-sdc-bad
 
 CHECKS ?= build/checks
 
@@ -143,3 +144,15 @@ check-bad:
 	@! python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def > $(CHECKS)/bad_m6.txt
 	@grep -q "FAIL pwt_lane: wire of crossing" $(CHECKS)/bad_m6.txt || { echo "m6_reservation missed its fault"; exit 1; }
 	@echo "check-bad: every check fails on its faulty input"
+
+# The hand-off's SDC check must fail on constraints that lean on the sign-off installation or lack a clock
+check-sdc-bad:
+	@mkdir -p $(CHECKS)
+	@! python3 scripts/check_sdc_standalone.py tests/cases/bad_sdc/sourced.sdc tests/cases/bad_sdc/no_clock.sdc \
+	  > $(CHECKS)/bad_sdc.txt
+	@for fault in "sourced.sdc:6: source command" "sourced.sdc:6: refers to /opt/signoff" \
+	  "sourced.sdc:7: calls the sign-off proc at_mean_arrival" "sourced.sdc:8: calls the sign-off proc mean_clock_arrival" \
+	  "sourced.sdc:10: set_input_delay has no numeric value" "sourced.sdc:11: set_input_delay has no numeric value" \
+	  "sourced.sdc:12: set_output_delay has no numeric value" "no_clock.sdc: no create_clock"; do \
+	  grep -qF "$$fault" $(CHECKS)/bad_sdc.txt || { echo "check_sdc_standalone missed: $$fault"; exit 1; }; done
+	@echo "check-sdc-bad: the SDC check fails on every fault of tests/cases/bad_sdc"

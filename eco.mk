@@ -202,22 +202,50 @@ $(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE_VIEWS)/views.stamp
 	    VIEW_SDC=$(ECO2_ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ECO2_ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
 	done
 
-# Hand-off views of the revisions: the changed lane with its abstract, pin order and timing views; the
-# engine of eco1, whose netlist and parasitics are the base engine's; the changed engine of eco2
+# Views of the engine of revision eco1: the base engine's layout and parasitics, timed with the eco1 lanes
+ECO1_ENGINE := $(ECO)/eco1/pwt_engine
+ECO1_ENGINE_VIEWS := $(ECO1_ENGINE)/views
+$(ECO1_ENGINE_VIEWS)/views.stamp: $(ENGINE)/final.def $(ECO1_LANE_VIEWS)/pwt_lane.lef FORCE
+	@mkdir -p $(ECO1_ENGINE_VIEWS)
+	@$(STAMP) $@ $(ENGINE)/final.def $(ENGINE)/final.spef $(ECO1_LANE_VIEWS)/pwt_lane.lef $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib \
+	  $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib flow/views.tcl flow/write_sdc.tcl \
+	  flow/read_design.tcl $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+$(ECO1_ENGINE_VIEWS)/pwt_engine.lef: $(ECO1_ENGINE_VIEWS)/views.stamp
+	@for corner in slow typical fast; do \
+	  echo "timing view of pwt_engine, revision eco1, $$corner corner"; \
+	  case $$corner in slow) libs="$(SLOW_CELL_LIBS)";; fast) libs="$(FAST_CELL_LIBS)";; *) libs="$(TYPICAL_CELL_LIBS)";; esac; \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
+	    SLOW_LIBS="$$libs $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_$$corner.lib" \
+	    ENGINE_VIEW=1 SDC=$(ENGINE_SDC) VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef VIEW_CELL=pwt_engine \
+	    VIEW_CORNER=$$corner VIEW_LIB=$(ECO1_ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
+	    $(PNR) flow/views.tcl > $(ECO1_ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
+	done
+	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
+	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
+	    SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib" SDC=$$sdc \
+	    VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef \
+	    VIEW_SDC=$(ECO1_ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ECO1_ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	done
+
+$(eval $(call engine_pins,$(ENGINE)/final.def,$(ECO1_ENGINE_VIEWS)))
+$(eval $(call engine_pins,$(ECO2_ENGINE)/final.def,$(ECO2_ENGINE_VIEWS)))
+
+# Hand-off views of the revisions, each level from its own sign-off run. Revision eco2 keeps the lane of
+# eco1, and the engine of eco1 is the base engine's layout and netlist around the eco1 lanes.
+HANDOFF_LANE_ECO1_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane_eco1
+HANDOFF_ENGINE_ECO1_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco1
+HANDOFF_ENGINE_ECO2_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco2
+
 .PHONY: eco-handoff
-eco-handoff: eco-revisions $(ECO2_ENGINE_VIEWS)/pwt_engine.lef
-	@mkdir -p $(HANDOFF)/eco1/pwt_lane $(HANDOFF)/eco1/pwt_engine $(HANDOFF)/eco2/pwt_engine
-	@cp $(ECO1_LANE)/final.gds $(HANDOFF)/eco1/pwt_lane/pwt_lane.gds
-	@cp $(ECO1_LANE)/final.v $(HANDOFF)/eco1/pwt_lane/pwt_lane.v
-	@cp $(ECO1_LANE)/final.spef $(HANDOFF)/eco1/pwt_lane/pwt_lane.spef
-	@cp $(ECO1_LANE_VIEWS)/pwt_lane.lef $(ECO1_LANE_VIEWS)/pwt_lane.pins $(ECO1_LANE_VIEWS)/pwt_lane_*.lib \
-	  $(ECO1_LANE_VIEWS)/*.sdc $(HANDOFF)/eco1/pwt_lane/
-	@cp $(ECO)/eco1/pwt_engine/final.gds $(HANDOFF)/eco1/pwt_engine/pwt_engine.gds
-	@cp $(ENGINE)/final.v $(HANDOFF)/eco1/pwt_engine/pwt_engine.v
-	@cp $(ENGINE)/final.spef $(HANDOFF)/eco1/pwt_engine/pwt_engine.spef
-	@cp $(ECO2_ENGINE)/final.gds $(HANDOFF)/eco2/pwt_engine/pwt_engine.gds
-	@cp $(ECO2_ENGINE)/final.v $(HANDOFF)/eco2/pwt_engine/pwt_engine.v
-	@cp $(ECO2_ENGINE)/final.spef $(HANDOFF)/eco2/pwt_engine/pwt_engine.spef
-	@cp $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine_*.lib $(ECO2_ENGINE_VIEWS)/*.sdc \
-	  $(HANDOFF)/eco2/pwt_engine/
-	@echo "hand-off views of the revisions in $(HANDOFF)/eco1 and $(HANDOFF)/eco2"
+eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIEWS)/pwt_engine.pins \
+  $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins
+	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
+	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF)
+	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_engine --gds $(ECO1_ENGINE)/final.gds --netlist $(ENGINE)/final.v \
+	  --layout $(ENGINE) --views $(ECO1_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO1_SIGNOFF) \
+	  --note "the base engine's layout and netlist; GDS merged with the eco1 lanes, Liberty timed with them"
+	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
+	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF) \
+	  --note "the lane of revision eco1, unchanged in eco2"
+	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_engine --gds $(ECO2_ENGINE)/final.gds --netlist $(ECO2_ENGINE)/final.v \
+	  --layout $(ECO2_ENGINE) --views $(ECO2_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO2_SIGNOFF)
