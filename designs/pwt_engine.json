@@ -78,6 +78,7 @@
       "+test=reset_core +seed=4",
       "+test=reset_link +seed=5",
       "+test=regs +seed=6",
+      "+test=credit +seed=9",
       "+test=ring +ring_ns=10 +seed=7",
       "+test=ring +ring_ns=1 +seed=8"
     ]

@@ -122,12 +122,13 @@ was not taken and drives random data while ``mp_valid`` is low. The receiver
 model keeps the rules of the local output link: it raises ``le_rx_up`` after
 its own reset, empties its 16-beat buffer and returns 16 credits when the link
 comes up, returns no credit while ``le_tx_up`` is low and drops beats while
-its ``le_rx_up`` is low. It frees beats at a rate that changes at random
-(5% to 100% of cycles), and fails the run on any overrun. A phase can stall
+its ``le_rx_up`` is low. It frees beats at a rate that changes at random (5%
+to 100% of cycles), and fails the run on any overrun. The ``credit`` run frees
+in bursts instead (see *Output link at its last credits*). A phase can stall
 the receiver until its event, and after a release event the receiver frees
-every beat in the cycle it arrives until the phase ends. The ring master
-sends one request to this node at a time, with random packets for other nodes
-in between, and repeats a request that was answered NOT_SERVED or lost in a
+every beat in the cycle it arrives until the phase ends. The ring master sends
+one request to this node at a time, with random packets for other nodes in
+between, and repeats a request that was answered NOT_SERVED or lost in a
 reset.
 
 The checks run every cycle once the first reset has acted:
@@ -170,9 +171,11 @@ plusarg                    meaning
 Runs
 ----
 
-The bench has ten runs. Together they took 27 s to 33 s in the sign-off bench
-check (Verilator, depending on the load of the machine) and 33 s one after
-another in the four-state simulator, builds included.
+The bench has eleven runs. The first ten took 27 s to 33 s together in the
+sign-off bench check (Verilator, depending on the load of the machine) and 33 s
+one after another in the four-state simulator, builds included. With the
+``credit`` run added, the sign-off bench check took 30 s at the engine level
+and 28 s at the lane level.
 
 =============================== =============================================== ==================
 run                             checks                                          covers
@@ -216,6 +219,10 @@ run                             checks                                          
                                 the address moved and after traffic; refusals
                                 while the lane runs and while it is busy with
                                 results that a stalled receiver holds back
+``+test=credit +seed=9``        48 results with entries from every lane while   output credit
+                                the receiver frees its full buffer in bursts;   limit, late
+                                cycles at 0 to 3 credits and results by lane    change 2
+                                (see below)
 ``+test=ring +ring_ns=10``      requests for this node and others during a core R6, ring handshake
 ``+seed=7``                     reset; a request while one is served; core,
                                 ring and both resets in each ``ring_clk``
@@ -246,6 +253,69 @@ translators runs      ``box_interval_cycles`` interval x translators
 1           10 pass   2,048                   2,048
 2           10 pass   1,024                   2,048
 =========== ========= ======================= ========================
+
+Output link at its last credits
+-------------------------------
+
+The merge takes a beat while one credit remains, and late change 2 stops it
+one credit earlier. The other runs free the receiver's buffer at random, so
+they seldom bring the link to its last credits while results are waiting.
+The ``credit`` run does this on purpose. Its case loads the tables and then
+sends 48 short SOURCEs, each with one to three entries for every lane and each
+followed by a CLOSE of a slot on which every lane has an entry. Every SOURCE and
+every CLOSE costs a 512-cycle conversion pass, so a result comes about every
+1,000 cycles.
+
+In this run the receiver frees nothing until its buffer holds every beat that
+the engine may send (16, or 15 with ``+credit_reserve=1``). It then waits 20
+to 300 cycles and frees two to five beats at once, and their credits go back
+on consecutive cycles. We tried a plain timer first, but with holds of a few
+hundred cycles it returns credits faster than the results come and the link
+never gets near its limit. Once every beat is in, the receiver empties its
+buffer in the same bursts. It also frees a burst after 3,000 cycles without a
+beat, so an engine that stops early fails the level check below instead of
+hanging until the timeout. The RTL of eco2 run without ``+credit_reserve=1``
+is such a case, and it fails in 100 us of simulated time because the link
+never held 0 credits.
+
+From the first result beat to the last, the testbench counts the cycles at
+each number of credits in hand, taken at the ports as 16 less the beats held
+and the credits not yet returned. For a few cycles at a time this can be
+higher than the engine's own counter, by the credits and beats in flight. The
+testbench also reads the stream, notes for each CLOSE the lanes that put
+entries on its slot since the slot was last closed, and counts for each lane
+the results that matched and carry its entries. The run fails if a lane count
+is zero or if the link never held 0, 1 or 2 credits. With
+``+credit_reserve=1`` the levels are 1, 2 and 3, because the merge must then
+stop at one credit. The levels are printed as ``FIGURE credit_level_N_cycles``
+for N from 0 to 3, and the lane counts on one line.
+
+The run takes 80 us of simulated time, 34 us of which go to the table loads,
+and about 1.5 s in Verilator. The cycles in the table are from Verilator with
+one translator. Two translators give the same counts and verdicts, because
+the conversion passes set the pace.
+
+=========================== ========= ======== ========= ========= ======== =======
+RTL and plusargs            0 credits 1 credit 2 credits 3 credits results  verdict
+                                                                   by lane
+=========================== ========= ======== ========= ========= ======== =======
+base                        6,886     14,326   10,841    5,846     48 each  pass
+base, ``+credit_reserve=1`` 3,530     2,017    9,150     10,314    48 each  fail
+eco2, ``+credit_reserve=1`` 0         5,976    9,027     10,713    48 each  pass
+=========================== ========= ======== ========= ========= ======== =======
+
+On the base RTL with one credit kept free, the engine sends a 16th beat
+whenever the receiver's buffer has filled up again. The run fails 21 times on
+the overrun check, first at 39.9 us::
+
+    BENCH FAIL 39941.0 ns: receiver overrun: 16 beats in a 16-beat buffer, 1 kept free
+
+On the RTL of revision eco2 it passes, and the assertion of the eco2 patch
+does not fire. The four-state simulator draws its random numbers in another
+order and gives other counts (4,880, 11,022, 9,758 and 8,702 cycles on the
+base RTL), with the same three verdicts. There the failing run reports 24
+failures, all of them overruns. On the base RTL in Verilator, the other ten
+runs give the same logs as before the run was added.
 
 Mutants and coverage
 --------------------
@@ -330,10 +400,10 @@ with one credit left.
 Both were seen to fail on the base RTL. With the rounding cases, the base lane
 failed every test that narrows (workload, the three random seeds, directed,
 reset_core, reset_link and regs). With one credit kept free, the base engine
-failed only the ``regs`` run (16 beats in the receiver). So only that run
-reaches the credit limit, and the change rests on it and on the assertion;
-no test was added for it. Continuous integration runs both revisions'
-benches (``make ci-eco``).
+failed only the ``regs`` run of the first ten (16 beats in the receiver).
+The ``credit`` run was added because of that, and the base engine fails it
+in the same way (see *Output link at its last credits* above). Continuous
+integration runs both revisions' benches (``make ci-eco``).
 
 The sign-off of the eco1 lane (``signoff-lane-eco1-01``) left one mutant in
 the new logic: ``at_top`` held at 0, so a value that shifts to exactly

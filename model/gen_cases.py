@@ -910,6 +910,41 @@ def case_regs():
     return case
 
 
+CREDIT_OFFSETS = (4, 9, 19)
+CREDIT_RESULTS = 48
+
+
+def case_credit():
+    """Short SOURCEs, each followed by a CLOSE of a slot that every lane has entries on.
+
+    The bench frees its receiver's buffer in bursts in this run, so the output link spends
+    most of the stream at its last credits.
+    """
+    case = Case("credit", seed=61)
+    load_tables(case, CREDIT_OFFSETS)
+    configure(case)
+    rng = case.rng
+
+    def source_and_close(tag, slot):
+        counts = [rng.randint(1, 3) for _ in range(pm.LANES)]
+        lists = []
+        for count in counts:
+            entries = [(rng.choice(CREDIT_OFFSETS), rng.randrange(pm.SLOTS)) for _ in range(count - 1)]
+            entries.insert(rng.randint(0, count - 1), (rng.choice(CREDIT_OFFSETS), slot))
+            lists.append(entries)
+        case.source(tag, counts, coefficients(rng), lists)
+        case.close(slot, tag + 0x80)
+
+    index = 0
+    while index < CREDIT_RESULTS:
+        tag = 0xB00 + index
+        slot = index % pm.SLOTS
+        if case.tried(lambda: source_and_close(tag, slot)):
+            index += 1
+    final_checks(case)
+    return case
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     here = os.path.dirname(os.path.abspath(__file__))
@@ -929,6 +964,7 @@ def main():
         "reset_core": case_reset_core,
         "reset_link": case_reset_link,
         "regs": case_regs,
+        "credit": case_credit,
     }
     for name in args.cases or builders:
         case = builders[name]()

@@ -239,6 +239,16 @@ module pwt_engine_tb;
   int rx_owed;
   bit rx_tx_seen;
   bit rx_up_seen;
+  bit rx_burst;
+  int rx_hold;
+  int rx_idle;
+
+  // credit test tallies
+  longint level_cycles [LE_CREDITS + 1];
+  bit [5:0] result_lanes [RESULT_MAX];
+  int result_closes;
+  int lane_results [6];
+  bit result_good;
 
   task automatic check_le_beat();
     logic [131:0] expected;
@@ -249,9 +259,18 @@ module pwt_engine_tb;
       return;
     end
     expected = expect_mem[received_count];
+    if (expected[128]) begin
+      result_good = 1'b1;
+    end
     if (le_first !== expected[128] || le_data !== expected[127:0]) begin
       fail($sformatf("le beat %0d: got first %0b data %032h, expected first %0b data %032h",
                      received_count, le_first, le_data, expected[128], expected[127:0]));
+      result_good = 1'b0;
+    end
+    if (received_count % 3 == 2 && result_good && received_count / 3 < result_closes) begin
+      for (int lane = 0; lane < 6; lane++) begin
+        lane_results[lane] += int'(result_lanes[received_count / 3][lane]);
+      end
     end
     if (expected[128] && results_seen < RESULT_MAX) begin
       header_cycle[results_seen] = clk_cycle;
@@ -337,6 +356,7 @@ module pwt_engine_tb;
   // local-evaluation receiver with a 16-beat buffer
   task automatic receiver();
     bit tx;
+    int level;
     tx = (le_tx_up === 1'b1);
     if (rx_reset) begin
       le_rx_up <= 1'b0;
@@ -347,8 +367,10 @@ module pwt_engine_tb;
       rx_tx_seen = tx;
       return;
     end
+    rx_idle++;
     if (le_valid === 1'b1 && le_rx_up === 1'b1) begin
       rx_fill++;
+      rx_idle = 0;
       if (rx_fill > LE_CREDITS - credit_reserve) begin
         fail($sformatf("receiver overrun: %0d beats in a %0d-beat buffer, %0d kept free", rx_fill,
                        LE_CREDITS, credit_reserve));
@@ -364,7 +386,9 @@ module pwt_engine_tb;
     if (rx_vary && below(400) == 0) begin
       rx_consume_percent = 5 + below(96);
     end
-    if (rx_fill > 0 && !rx_stall && (rx_drain || below(100) < rx_consume_percent)) begin
+    if (rx_burst) begin
+      free_burst();
+    end else if (rx_fill > 0 && !rx_stall && (rx_drain || below(100) < rx_consume_percent)) begin
       rx_fill--;
       rx_owed++;
     end
@@ -374,6 +398,39 @@ module pwt_engine_tb;
     end else begin
       le_credit <= 1'b0;
     end
+
+    // credits in hand as the ports show them, while results are still due
+    level = LE_CREDITS - rx_fill - rx_owed;
+    if (rx_burst && tx && rx_up_seen && received_count > 0 && received_count < expect_count &&
+        level >= 0) begin
+      level_cycles[level]++;
+    end
+  endtask
+
+  // Waits until the buffer holds every beat that the engine may send, then 20 to 300 cycles
+  // more, and frees two to five beats at once. A timer alone would return credits faster than
+  // results come, since a conversion pass takes 512 cycles. After 3,000 cycles without a beat
+  // it frees anyway, so an engine that stops early fails the level check instead of hanging.
+  task automatic free_burst();
+    int count;
+    if (rx_hold < 0) begin
+      if (rx_fill < LE_CREDITS - credit_reserve && received_count < expect_count &&
+          (received_count == 0 || rx_idle < 3000)) begin
+        return;
+      end
+      rx_hold = 20 + below(281);
+    end
+    if (rx_hold > 0) begin
+      rx_hold--;
+      return;
+    end
+    count = 2 + below(4);
+    if (count > rx_fill) begin
+      count = rx_fill;
+    end
+    rx_fill -= count;
+    rx_owed += count;
+    rx_hold = -1;
   endtask
 
   // multipole sender: random gaps, withdrawn offers, junk on idle cycles
@@ -879,6 +936,53 @@ module pwt_engine_tb;
     sent_count = 0;
     received_count = 0;
     results_seen = 0;
+    if (test_name == "credit") begin
+      find_lane_work();
+    end
+  endtask
+
+  // Lanes with entries on the slot of each CLOSE since its last CLOSE. Only SOURCEs and
+  // CLOSEs are read, which is all that the credit case holds.
+  task automatic find_lane_work();
+    bit [5:0] open_lanes [8];
+    logic [127:0] header;
+    int beat;
+    int list_beat;
+    int count;
+    int slot;
+    foreach (open_lanes[i]) begin
+      open_lanes[i] = '0;
+    end
+    result_closes = 0;
+    beat = 0;
+    while (beat < stream_count) begin
+      header = stream_mem[beat][127:0];
+      if (stream_mem[beat][128] && header[1:0] == 2'd1) begin
+        list_beat = beat + 3;
+        for (int lane = 0; lane < 6; lane++) begin
+          count = int'(header[8 * lane + 32 +: 6]);
+          for (int i = 0; i < count && i < 32; i++) begin
+            slot = int'(stream_mem[list_beat + i / 16][8 * (i % 16) + 5 +: 3]);
+            open_lanes[slot][lane] = 1'b1;
+          end
+          list_beat += (count + 15) / 16;
+        end
+        beat = list_beat;
+      end else if (stream_mem[beat][128] && header[1:0] == 2'd2) begin
+        if (result_closes < RESULT_MAX) begin
+          result_lanes[result_closes] = open_lanes[header[10:8]];
+        end
+        open_lanes[header[10:8]] = '0;
+        result_closes++;
+        beat++;
+      end else begin
+        beat++;
+      end
+    end
+    if (3 * result_closes != expect_count) begin
+      fail($sformatf("%0d CLOSEs in the stream for %0d result beats", result_closes,
+                     expect_count));
+    end
   endtask
 
   task automatic check_interval(input string where);
@@ -1053,6 +1157,27 @@ module pwt_engine_tb;
       end
     end
     send_enable = 1'b0;
+  endtask
+
+  // With credits kept free (+credit_reserve) the merge stops one level higher, so the
+  // levels that must be reached move up with it.
+  task automatic credit_summary();
+    for (int level = 0; level <= 3; level++) begin
+      $display("FIGURE credit_level_%0d_cycles %0d", level, level_cycles[level]);
+    end
+    $display("results checked with entries of lanes 0 to 5: %0d %0d %0d %0d %0d %0d",
+             lane_results[0], lane_results[1], lane_results[2], lane_results[3], lane_results[4],
+             lane_results[5]);
+    for (int lane = 0; lane < 6; lane++) begin
+      if (lane_results[lane] == 0) begin
+        fail($sformatf("no checked result carried entries of lane %0d", lane));
+      end
+    end
+    for (int level = credit_reserve; level <= credit_reserve + 2; level++) begin
+      if (level_cycles[level] == 0) begin
+        fail($sformatf("the link never held %0d credits while results were due", level));
+      end
+    end
   endtask
 
   task automatic check_info();
@@ -1285,6 +1410,17 @@ module pwt_engine_tb;
     sweep_word = 0;
     known_word = 64'h0;
     translators_read = 0;
+    rx_burst = 1'b0;
+    rx_hold = -1;
+    rx_idle = 0;
+    result_closes = 0;
+    result_good = 1'b0;
+    foreach (level_cycles[i]) begin
+      level_cycles[i] = 0;
+    end
+    foreach (lane_results[i]) begin
+      lane_results[i] = 0;
+    end
 
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
@@ -1308,6 +1444,10 @@ module pwt_engine_tb;
         send_gap_percent = below(50);
         rx_vary = 1'b1;
         send_gap_max = 8;
+      end
+      "credit": begin
+        send_gap_percent = 5;
+        rx_burst = 1'b1;
       end
       default: begin
         send_gap_percent = 5 + below(30);
@@ -1358,6 +1498,11 @@ module pwt_engine_tb;
         pass_enable = 1'b1;
         check_info();
         run_case("regs");
+      end
+      "credit": begin
+        pass_enable = 1'b1;
+        run_case("credit");
+        credit_summary();
       end
       "ring": ring_tests();
       "case": begin
