@@ -239,7 +239,7 @@ $(1).final: $(2)/final.def
 $(1).gds: $(2)/final.gds
 
 $(2)/cts.stamp: $(2)/place.def FORCE
-	@$$(STAMP) $$@ $$< flow/clock_tree.tcl flow/read_design.tcl $$($(3)_SDC) constraints/ocv.sdc $$($(3)_VIEW_FILES) \
+	@$$(STAMP) $$@ $$< flow/clock_tree.tcl flow/clock_trunk.tcl flow/clock_path.py flow/read_design.tcl $$($(3)_SDC) constraints/ocv.sdc $$($(3)_VIEW_FILES) \
 	  --text "$$($(3)_CLOCK_SETTINGS) $$(LAYOUT_DONT_USE) $$($(3)_SIGNAL_LAYERS) $$($(3)_CLOCK_LAYERS)"
 $(2)/cts.def: $(2)/cts.stamp
 	@echo "clock tree of $(1)"
@@ -248,6 +248,11 @@ $(2)/cts.def: $(2)/cts.stamp
 	  CLOCK_ROOT_BUFFER=$$($(3)_CLOCK_ROOT_BUFFER) CLOCK_CLUSTER_SIZE=$$($(3)_CLOCK_CLUSTER_SIZE) \
 	  CLOCK_MAX_SKEW=$$($(3)_CLOCK_MAX_SKEW) CLOCK_MEMORIES="$$($(3)_CLOCK_MEMORIES)" \
 	  CLOCK_MEMORY_BUFFER=$$($(3)_CLOCK_MEMORY_BUFFER) SETUP_MARGIN=$$($(3)_SETUP_MARGIN) \
+	  CLOCK_TRUNK_BLOCKS="$$($(3)_CLOCK_TRUNK_BLOCKS)" CLOCK_TRUNK_PORT=$$($(3)_CLOCK_TRUNK_PORT) \
+	  CLOCK_TRUNK_CLOCK=$$($(3)_CLOCK_TRUNK_CLOCK) CLOCK_TRUNK_BUFFER=$$($(3)_CLOCK_TRUNK_BUFFER) \
+	  CLOCK_TRUNK_TRIM="$$($(3)_CLOCK_TRUNK_TRIM)" CLOCK_TRUNK_SEGMENT=$$($(3)_CLOCK_TRUNK_SEGMENT) \
+	  CLOCK_DELAY_BUFFER=$$($(3)_CLOCK_DELAY_BUFFER) CLOCK_BLOCK_VIEW=$$($(3)_CLOCK_BLOCK_VIEW) \
+	  CLOCK_BLOCK_OFFSET=$$($(3)_CLOCK_BLOCK_OFFSET) CLOCK_BLOCK_TOLERANCE=$$($(3)_CLOCK_BLOCK_TOLERANCE) \
 	  RESULT_ODB=$(2)/cts.odb RESULT_DEF=$$@ REPORTS=$(2) \
 	  $$(PNR) flow/clock_tree.tcl > $(2)/cts.log 2>&1
 

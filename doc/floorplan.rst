@@ -278,14 +278,16 @@ Pins
 ======== ============================================ ========================
 edge     ports                                        where
 ======== ============================================ ========================
-west     ``mp_*`` with ``clk`` and ``rst_n`` in the    along the spine, M4
-         middle
+west     ``mp_*`` with ``rst_n`` in the middle        along the spine, M4
 east     ``le_*``                                     along the spine, M4
 north    ``ring_*``, ``ring_clk``, ``ring_rst_n``     over the channel between
                                                       ``u_lane_ypos`` and
                                                       ``u_lane_zpos``, M5
 south    ``scan_en``, ``test_mode``, ``scan_in``,     over the two channels of
          ``scan_out``                                 the lower row, M5
+south    ``clk``                                      x = 297.040 um, under the
+                                                      middle lanes' clock pins,
+                                                      M7
 ======== ============================================ ========================
 
 Power grid
@@ -367,17 +369,57 @@ The engine has four core chains (``scan_in[24]`` to ``[27]``) and one ring
 chain (``scan_in[28]``); bits 0 to 23 pass to the lanes, lane i chain c on
 bit 4i + c. No chain ends on the first stage of a synchronizer.
 
-The engine's tree is built like the lane's. The lanes' clock pins are sinks
-whose views carry the lanes' own insertion delay, so the builder delays the
-engine's registers by about that much and balances them to the lanes'
-registers. In ``engine-04`` the engine's registers see the clock 497 to 532 ps
-after the pin (mean 518 ps) at the slow corner, and the lanes' pins 278 to
-296 ps, which with the lane's own 205 to 236 ps puts the lanes' registers
-within about 30 ps of the engine's mean.
+The lanes' clock pins all face the spine, at x = 99.6, 297.0 and 494.5 um, and
+the middle pair lies at the centre of the die. ``clk`` enters on M7 in the
+middle of the south edge, straight under that pair. Its wire crosses the lower
+middle lane between two of the lane's M7 supply straps (M7 carries no lane
+wiring) and reaches the spine at the root point, (297.04, 141.36) um, which is
+the same distance from every column of lanes.
 
-The balance holds at the slow corner only. At the fast corner the engine's
-tree shrinks to about 0.63 of its length and the lanes' to about 0.5, so the
-lanes' registers come some 78 ps before the merge FIFOs' registers, and the
-contribution paths need hold padding. The engine's hold repair keeps 12 ps in
-hand, where the lane keeps 5 ps: with 5 ps these paths missed by 5.5 ps at
-sign-off (run ``signoff-engine-02``).
+The clock is then split in two at the root point (``flow/clock_trunk.tcl``,
+sourced by the clock tree stage):
+
+- The lanes hang on a trunk of their own. A BUFx16f at the root drives two
+  stages of BUFx16f to each column, evenly spaced along the spine, and the
+  last stage of each column sits midway between its two lanes' clock pins.
+  The middle column's stages are at the root, so it gets delay buffers and a
+  weaker first stage until it arrives with the outer columns.
+- The engine's registers hang on the tree builder's register tree, with the
+  lanes held off it. Its first buffers are moved to the root point too, so
+  that the pin's wire is common to both sides.
+
+A lane's registers see the clock the lane view's insertion delay after its
+pin (192.8 ps at the slow corner, the middle of its earliest and latest clock
+tree paths). The script compares the engine's registers' mean arrival with
+the lanes' pins plus that delay, and adds one BUFx4 at the root ahead of the
+earlier side until the two are within 13 ps. In ``engine-10`` the tree builder's
+register tree came out within that without a delay buffer.
+
+Before ``engine-10`` the lanes' pins were sinks of the register tree. The tree
+builder put them at the depth of its leaves, about 300 ps after the pin, and
+then delayed every engine register by the lanes' insertion delay on top of
+that. Both earlier attempts only changed the tree builder's skew bound.
+
+=============================================== ============== ==============
+figure (layout tool, routed, slow corner)       ``engine-09``  ``engine-10``
+=============================================== ============== ==============
+lanes' clock pins                               299 to 305 ps  229 to 238 ps
+engine registers: earliest, mean, latest        520, 530,      395, 416,
+                                                541 ps         430 ps
+engine registers: skew                          21.2 ps        35.2 ps
+merge FIFO registers less the lanes' registers  +35 ps         -9 ps
+(means)
+same at the fast corner                         +17 ps         -19 ps
+hold buffers                                    2,915          1,487
+engine cells without fill and taps              23,527         21,980
+worst setup slack, slow                         +18.5 ps       +98.0 ps
+worst hold slack, fast                          +12.1 ps       +12.1 ps
+=============================================== ============== ==============
+
+The lanes' registers here are their pin's arrival plus the view's insertion
+delay (192.8 ps slow, 118 ps fast). The sign-off figures and the project's own
+flat clock check of both layouts are in the run record of ``engine-10``.
+The engine's hold repair keeps 12 ps in hand, where the lane keeps 5 ps: with
+5 ps the lanes' contribution paths missed by 5.5 ps at sign-off (run
+``signoff-engine-02``), when the lanes still came 78 ps ahead of the merge
+FIFOs at the fast corner.

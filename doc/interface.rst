@@ -39,6 +39,11 @@ scan_out           out   29     scan chain outputs
 Scan chain c of lane i is on bit 4i + c (i in lane_id order). Bits 24 to 27
 are the engine's own core chains, and bit 28 is its ring chain.
 
+``clk`` enters the engine on M7 in the middle of the south edge (x = 297.040
+um), where its wire is the same distance from every column of lanes. The other
+ports sit on the edges given in the floorplan and clocking document, section
+Pins.
+
 Multipole input
 ~~~~~~~~~~~~~~~
 

@@ -34,6 +34,25 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree: clock pins of [llength $memory_clocks] memories held off the tree"
 
+# Hardened blocks' clock pins
+# On the register tree the blocks' pins end up at the depth of its leaves, and the registers then wait
+# for the blocks' own insertion delay on top of that. The blocks get a trunk of their own from the
+# clock port instead, built once the register tree stands.
+set trunk_pins {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $::env(CLOCK_TRUNK_BLOCKS) [[$inst getMaster] getName]] < 0} {
+    continue
+  }
+  foreach pin [get_pins -quiet [$inst getName]/*] {
+    if {[get_property $pin is_clock]} {
+      set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+      lappend trunk_pins $iterm
+      $iterm disconnect
+    }
+  }
+}
+puts "clock_tree: clock pins of [llength $trunk_pins] blocks held off the tree"
+
 set_cts_config -buf_list $::env(CLOCK_BUFFERS) -root_buf $::env(CLOCK_ROOT_BUFFER) \
   -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE)
 clock_tree_synthesis -max_skew $::env(CLOCK_MAX_SKEW) -apply_ndr none
@@ -139,6 +158,11 @@ foreach entry $memory_buffers {
     estimate_parasitics -placement
   }
   puts "clock_tree: [[$memory_pin getInst] getName] [format %+.1f $late] ps from the registers' mean"
+}
+
+# Trunk to the blocks
+if {[llength $trunk_pins]} {
+  source flow/clock_trunk.tcl
 }
 
 # Port budgets count from the built tree's mean arrival, so the constraints are read again

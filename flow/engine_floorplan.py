@@ -5,6 +5,7 @@ channels, and the pins of each edge."""
 import argparse
 import json
 import os
+import re
 
 from layout_data import (M4_PITCH, M5_OFFSET, M5_PITCH, M6_OFFSET, M6_PERIOD, M6_PERIOD_TRACKS, M6_PITCH,
                          M6_RESERVED_TRACKS, ROW, SITE, lef_sizes, port_bits, read_netlist, snap, tcl_list)
@@ -20,6 +21,8 @@ RING_CHANNEL = setting("ENGINE_RING_CHANNEL", 0)
 CORE_MARGIN = 1.08
 SPINE_PERIODS = setting("ENGINE_SPINE_PERIODS", 6)
 LANE_HALO = 0.54
+M7_PITCH = 0.064
+M7_OFFSET = 0.016
 LANE_GRID = 0.432
 
 UPPER = ("u_lane_xpos", "u_lane_ypos", "u_lane_zpos")
@@ -27,6 +30,15 @@ LOWER = ("u_lane_xneg", "u_lane_yneg", "u_lane_zneg")
 
 # Lane-local reserved M6 groups start at the lane's origin, every period
 RESERVED_SPAN = (M6_RESERVED_TRACKS - 1) * M6_PITCH + M6_PITCH / 2
+
+
+def lane_pin_x(lef, name):
+    """Centre of a lane pin along the lane's pin edge."""
+    text = open(lef).read()
+    match = re.search(r"PIN %s\s.*?RECT\s+([\d.]+)\s+[\d.]+\s+([\d.]+)" % re.escape(name), text, re.S)
+    if not match:
+        raise SystemExit(f"engine_floorplan: no pin {name} in {lef}")
+    return (float(match.group(1)) + float(match.group(2))) / 2
 
 
 def rows(lane_height):
@@ -116,11 +128,11 @@ def main():
     vdd = (upper + M6_OFFSET + (M6_RESERVED_TRACKS + (M6_PERIOD_TRACKS - M6_RESERVED_TRACKS) // 4) * M6_PITCH) % M6_PERIOD
     vss = (upper + M6_OFFSET + (M6_RESERVED_TRACKS + 3 * (M6_PERIOD_TRACKS - M6_RESERVED_TRACKS) // 4) * M6_PITCH) % M6_PERIOD
 
-    # Pins: multipole input and core clock at the spine on the west, local output on the east,
+    # Pins: multipole input and core reset at the spine on the west, local output on the east,
     # ring up the chosen channel of the upper row to the north, test down the lower channels to the south
     bits = port_bits(ports)
     west = [b[0] for b in bits if b[1] in ("mp_valid", "mp_first", "mp_data", "mp_ready")]
-    west = west[:len(west) // 2] + [b[0] for b in bits if b[1] in ("clk", "rst_n")] + west[len(west) // 2:]
+    west = west[:len(west) // 2] + [b[0] for b in bits if b[1] == "rst_n"] + west[len(west) // 2:]
     east = [b[0] for b in bits if b[1].startswith("le_")]
     north = [b[0] for b in bits if b[1].startswith("ring_")]
     south = [b[0] for b in bits if b[1] in ("scan_en", "test_mode", "scan_in", "scan_out")]
@@ -132,6 +144,13 @@ def main():
     half = len(south) // 2
     pins += edge_pins(south[:half], "M5", "south", channels[0][0] + 0.5, channels[0][1] - 0.5, die)
     pins += edge_pins(south[half:], "M5", "south", channels[1][0] + 0.5, channels[1][1] - 0.5, die)
+
+    # Core clock in the middle of the south edge, on M7 straight under the middle lanes' clock pins. It
+    # crosses the lower middle lane on M7 between two of the lane's supply straps and reaches the spine
+    # at the centre of the clock trunk, the same distance from every column of lanes.
+    clock_x = columns[1] + lane_pin_x(args.lane_lef, "clk")
+    clock_x = M7_OFFSET + round((clock_x - M7_OFFSET) / M7_PITCH) * M7_PITCH
+    pins.append(("clk", "M7", round(clock_x, 3), 0.216, 0.032, 0.432))
     missing = {b[0] for b in bits} - {p[0] for p in pins}
     if missing:
         raise SystemExit(f"engine_floorplan: no place for {sorted(missing)[:5]}")

@@ -31,8 +31,28 @@ ENGINE_CLOCK_CLUSTER_SIZE := 24
 # at 25 ps over 21.2 ps (engine-09)
 ENGINE_CLOCK_MAX_SKEW := 25
 ENGINE_SETUP_MARGIN := 10
+
+# Clock trunk: the lanes' clock pins come off the register tree onto a trunk of BUFx16f from the
+# centre of the spine, two stages to every column, and the register tree is delayed at the root to
+# the lanes' registers' mean arrival, their pin plus the middle of the lane view's clock tree paths.
+# The lane's registers alone average 14 ps above that middle. With that as the offset, one delay
+# buffer went in and the flat means met, but hold repair took 1,872 buffers against 1,487 and the
+# engine's setup slack fell from +98 to +46 ps (engine-10 trial), so the offset stays 0.
+ENGINE_CLOCK_TRUNK_BLOCKS := pwt_lane
+ENGINE_CLOCK_TRUNK_PORT := clk
+ENGINE_CLOCK_TRUNK_CLOCK := clk
+ENGINE_CLOCK_TRUNK_BUFFER := BUFx16f_ASAP7_75t_L
+ENGINE_CLOCK_TRUNK_TRIM := BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_L
+ENGINE_CLOCK_TRUNK_SEGMENT := 120
+ENGINE_CLOCK_DELAY_BUFFER := BUFx4_ASAP7_75t_L
+ENGINE_CLOCK_BLOCK_VIEW = $(LANE_VIEWS)/pwt_lane_slow.lib
+ENGINE_CLOCK_BLOCK_OFFSET := 0
+ENGINE_CLOCK_BLOCK_TOLERANCE := 13
 ENGINE_CLOCK_SETTINGS := $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) $(ENGINE_CLOCK_MEMORY_BUFFER) $(ENGINE_CLOCK_CLUSTER_SIZE) \
-  $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_SETUP_MARGIN)
+  $(ENGINE_CLOCK_MAX_SKEW) $(ENGINE_SETUP_MARGIN) $(ENGINE_CLOCK_TRUNK_BLOCKS) $(ENGINE_CLOCK_TRUNK_PORT) \
+  $(ENGINE_CLOCK_TRUNK_CLOCK) $(ENGINE_CLOCK_TRUNK_BUFFER) $(ENGINE_CLOCK_TRUNK_TRIM) $(ENGINE_CLOCK_TRUNK_SEGMENT) \
+  $(ENGINE_CLOCK_DELAY_BUFFER) $(ENGINE_CLOCK_BLOCK_OFFSET) $(ENGINE_CLOCK_BLOCK_TOLERANCE)
 
 # Hold: fast corner, every mode. The lanes' paths into the merge FIFOs met the 5 ps margin in the flow
 # and missed by 5.5 ps at sign-off (signoff-engine-02), so the engine keeps 12 ps in hand.
