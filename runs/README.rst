@@ -48,4 +48,7 @@ eco1-01     late change, lane +1.5   0     +5.1  --       0     185.8 x 123.9 ro
                                                                                first one -519.2 ps
 eco2-01     late change,      +18.4  0     +12.1 --       0     594.0 x 282.7 credit check, 2 cells
             engine
+engine-10   routed            +98.0  0     +12.1 5        0     594.0 x 282.7 clk on M7 mid south, trunk
+                                                                               to the lanes; 21,980 cells;
+                                                                               ``engine-10-route.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
