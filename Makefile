@@ -325,7 +325,7 @@ pwt_engine.views: $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
 
 $(ENGINE_VIEWS)/views.stamp: $(ENGINE)/final.def FORCE
 	@$(STAMP) $@ $< $(ENGINE)/final.spef $(ENGINE_VIEW_FILES) flow/views.tcl flow/write_sdc.tcl flow/read_design.tcl \
-	  $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+	  flow/engine_abstract.py $(ENGINE)/floorplan_plan.json $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
 $(ENGINE_VIEWS)/pwt_engine.lef: $(ENGINE_VIEWS)/views.stamp
 	@for corner in slow typical fast; do \
 	  echo "timing view of pwt_engine, $$corner corner"; \
@@ -335,6 +335,7 @@ $(ENGINE_VIEWS)/pwt_engine.lef: $(ENGINE_VIEWS)/views.stamp
 	    VIEW_CORNER=$$corner VIEW_LIB=$(ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
 	    $(PNR) flow/views.tcl > $(ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+	@python3 flow/engine_abstract.py $@ --plan $(ENGINE)/floorplan_plan.json
 	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
 	  $(engine_layout_env) SDC=$$sdc VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef \
 	    VIEW_SDC=$(ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \

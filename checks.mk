@@ -49,6 +49,7 @@ CHECKS ?= build/checks
 CHECK_STAGE ?= final
 CHECK_LANE_RUN ?= build/signoff/pwt_lane
 CHECK_ENGINE_RUN ?= build/signoff/pwt_engine
+CHECK_ENGINE_LEF ?= $(ENGINE)/views/pwt_engine.lef
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_NETLIST := $(CHECK_LANE_RUN)/layout/final.v
 CHECK_ENGINE_NETLIST := $(CHECK_ENGINE_RUN)/layout/final.v
@@ -98,7 +99,7 @@ check-cell-mix:
 
 check-m6:
 	@python3 scripts/m6_reservation.py --lane-def $(CHECK_LANE_DEF) --engine-def $(CHECK_ENGINE_DEF) \
-	  --lane-lef $(LANE)/views/pwt_lane.lef
+	  --lane-lef $(LANE)/views/pwt_lane.lef --engine-lef $(CHECK_ENGINE_LEF)
 
 # The engine's share of the static drop with each lane's power drawn along its supply straps
 IR_CONFIG ?= signoff/pwt_engine.common.toml
@@ -143,6 +144,10 @@ check-bad:
 	@grep -q "FAIL pwt_lane: SLVT is 75.0% of cells" $(CHECKS)/bad_cell_mix.txt || { echo "cell_mix missed its fault"; exit 1; }
 	@! python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def > $(CHECKS)/bad_m6.txt
 	@grep -q "FAIL pwt_lane: wire of crossing" $(CHECKS)/bad_m6.txt || { echo "m6_reservation missed its fault"; exit 1; }
+	@! python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def --engine-def tests/cases/bad_m6/pwt_engine.def \
+	  --engine-lef tests/cases/bad_m6/pwt_engine.lef > $(CHECKS)/bad_m6_abstract.txt
+	@grep -q "FAIL pwt_engine: the abstract blocks M6 in the reserved group" $(CHECKS)/bad_m6_abstract.txt \
+	  || { echo "m6_reservation missed the blocked abstract"; exit 1; }
 	@echo "check-bad: every check fails on its faulty input"
 
 # The hand-off's SDC check must fail on constraints that lean on the sign-off installation or lack a clock

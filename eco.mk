@@ -173,10 +173,11 @@ signoff-eco: eco-revisions
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
 checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco1 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
-	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco1
+	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco1 CHECK_ENGINE_LEF=$(ECO1_ENGINE_VIEWS)/pwt_engine.lef
 checks-eco2:
 	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco2 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
-	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco2 IR_ODB=$(ECO2_ENGINE)/final.odb IR_ENGINE_DEF=$(ECO2_ENGINE)/final.def
+	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco2 IR_ODB=$(ECO2_ENGINE)/final.odb IR_ENGINE_DEF=$(ECO2_ENGINE)/final.def \
+	  CHECK_ENGINE_LEF=$(ECO2_ENGINE_VIEWS)/pwt_engine.lef
 
 # Views of the changed engine, as the base engine's
 ECO2_ENGINE_VIEWS := $(ECO2_ENGINE)/views
@@ -184,7 +185,7 @@ $(ECO2_ENGINE_VIEWS)/views.stamp: $(ECO2_ENGINE)/final.def $(ECO1_LANE_VIEWS)/pw
 	@mkdir -p $(ECO2_ENGINE_VIEWS)
 	@$(STAMP) $@ $(ECO2_ENGINE)/final.def $(ECO2_ENGINE)/final.spef $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib \
 	  $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib flow/views.tcl flow/write_sdc.tcl \
-	  flow/read_design.tcl $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+	  flow/read_design.tcl flow/engine_abstract.py $(ENGINE)/floorplan_plan.json $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
 $(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE_VIEWS)/views.stamp
 	@for corner in slow typical fast; do \
 	  echo "timing view of pwt_engine, revision eco2, $$corner corner"; \
@@ -195,6 +196,7 @@ $(ECO2_ENGINE_VIEWS)/pwt_engine.lef: $(ECO2_ENGINE_VIEWS)/views.stamp
 	    VIEW_CORNER=$$corner VIEW_LIB=$(ECO2_ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
 	    $(PNR) flow/views.tcl > $(ECO2_ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+	@python3 flow/engine_abstract.py $@ --plan $(ENGINE)/floorplan_plan.json
 	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
 	    SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib" SDC=$$sdc \
@@ -209,7 +211,7 @@ $(ECO1_ENGINE_VIEWS)/views.stamp: $(ENGINE)/final.def $(ECO1_LANE_VIEWS)/pwt_lan
 	@mkdir -p $(ECO1_ENGINE_VIEWS)
 	@$(STAMP) $@ $(ENGINE)/final.def $(ENGINE)/final.spef $(ECO1_LANE_VIEWS)/pwt_lane.lef $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib \
 	  $(ECO1_LANE_VIEWS)/pwt_lane_typical.lib $(ECO1_LANE_VIEWS)/pwt_lane_fast.lib flow/views.tcl flow/write_sdc.tcl \
-	  flow/read_design.tcl $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
+	  flow/read_design.tcl flow/engine_abstract.py $(ENGINE)/floorplan_plan.json $(ENGINE_SDC) $(ENGINE_SHIFT_SDC) constraints/ocv.sdc
 $(ECO1_ENGINE_VIEWS)/pwt_engine.lef: $(ECO1_ENGINE_VIEWS)/views.stamp
 	@for corner in slow typical fast; do \
 	  echo "timing view of pwt_engine, revision eco1, $$corner corner"; \
@@ -220,6 +222,7 @@ $(ECO1_ENGINE_VIEWS)/pwt_engine.lef: $(ECO1_ENGINE_VIEWS)/views.stamp
 	    VIEW_CORNER=$$corner VIEW_LIB=$(ECO1_ENGINE_VIEWS)/pwt_engine_$$corner.lib VIEW_LEF=$$([ $$corner = slow ] && echo $@) \
 	    $(PNR) flow/views.tcl > $(ECO1_ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
+	@python3 flow/engine_abstract.py $@ --plan $(ENGINE)/floorplan_plan.json
 	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
 	    SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO1_LANE_VIEWS)/pwt_lane_slow.lib" SDC=$$sdc \

@@ -235,6 +235,7 @@ def main():
     parser.add_argument("--lane-def", required=True)
     parser.add_argument("--engine-def")
     parser.add_argument("--lane-lef", help="the lane's abstract, which must have the lane's size")
+    parser.add_argument("--engine-lef", help="the engine's abstract, which must leave the groups open on M6")
     args = parser.parse_args()
 
     lef = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), TECH_LEF)
@@ -294,6 +295,31 @@ def main():
         report("pwt_engine", engine_found, failures)
         print(f"pwt_engine: {len(engine.shapes)} M6 shapes, {len(rows)} rows of lanes, "
               f"{len(engine_found)} shapes in reserved groups")
+
+        # The chip's buses cross the engine in the groups, so its abstract must not block them
+        if args.engine_lef:
+            abstract = open(args.engine_lef).read()
+            obstructions = re.search(r"^\s*OBS\b(.*?)^\s*END\b", abstract, re.S | re.M)
+            if not obstructions:
+                raise LayoutError(f"{args.engine_lef} has no obstructions")
+            blocked = []
+            layer = None
+            for line in obstructions.group(1).splitlines():
+                words = line.replace(";", " ").split()
+                if words[:1] == ["LAYER"]:
+                    layer = words[1]
+                elif words[:1] == ["RECT"] and layer == LAYER:
+                    blocked.append(tuple(float(value) for value in words[1:5]))
+            closed = []
+            for lanes in rows.values():
+                for low, high in lanes[0][1]:
+                    if any(box[1] < high - EPSILON and box[3] > low + EPSILON for box in blocked):
+                        closed.append((low, high))
+            for low, high in closed[:SHOWN]:
+                failures.append(f"pwt_engine: the abstract blocks M6 in the reserved group {low:.3f} to {high:.3f} um")
+            if len(closed) > SHOWN:
+                failures.append(f"pwt_engine: the abstract blocks {len(closed) - SHOWN} more reserved groups")
+            print(f"pwt_engine abstract: {len(blocked)} M6 obstructions, {len(closed)} reserved groups blocked")
 
     for failure in failures:
         print(f"FAIL {failure}")
