@@ -42,7 +42,8 @@ help:
 	@echo "                                     (HANDOFF_ENGINE_SIGNOFF) takes the SPEF from another sign-off output"
 	@echo "make route-pictures                  pictures of both routed levels"
 	@echo "make signoff                         both levels from the RTL, their sign-off and the project's checks,"
-	@echo "                                     then the late-change revisions and their sign-off"
+	@echo "                                     then the late-change revisions and their sign-off;"
+	@echo "                                     SIGNOFF_FLAGS=--release for a release (or --record)"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
 	@echo "make eco-handoff                     the same for the late-change revisions, in build/handoff/eco1 and eco2,"
 	@echo "                                     the SPEF from their sign-off runs (make signoff-eco)"
@@ -388,9 +389,11 @@ layouts:
 
 # The project's own checks then read the sign-off's final netlists and parasitics of both levels, and the
 # late-change revisions follow with their own sign-off.
+# SIGNOFF_FLAGS passes options to every configuration's run, such as --release for a release or --record.
+SIGNOFF_FLAGS ?=
 signoff: layouts
-	signoff run signoff/pwt_lane.toml --out build/signoff/pwt_lane -j $(THREADS)
-	signoff run signoff/pwt_engine.toml --out build/signoff/pwt_engine -j $(THREADS)
+	signoff run signoff/pwt_lane.toml --out build/signoff/pwt_lane -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pwt_engine.toml --out build/signoff/pwt_engine -j $(THREADS) $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory -k checks check-ir-bad
 	@$(MAKE) --no-print-directory signoff-eco
 

@@ -165,9 +165,9 @@ $(ECO)/eco1/pwt_engine/final.gds: $(ECO)/eco1/pwt_engine/gds.stamp
 
 # Sign-off of the revisions, one level at a time, after the base
 signoff-eco: eco-revisions
-	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS)
-	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS)
-	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS)
+	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
 	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
