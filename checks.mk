@@ -148,6 +148,10 @@ check-bad:
 	  --engine-lef tests/cases/bad_m6/pwt_engine.lef > $(CHECKS)/bad_m6_abstract.txt
 	@grep -q "FAIL pwt_engine: the abstract blocks M6 in the reserved group" $(CHECKS)/bad_m6_abstract.txt \
 	  || { echo "m6_reservation missed the blocked abstract"; exit 1; }
+	@! python3 scripts/engine_size.py --synth tests/cases/bad_size/synth.v --def tests/cases/bad_size/final.def \
+	  > $(CHECKS)/bad_size.txt
+	@grep -q "FAIL cells that match no rule (1): extra_buffer_1" $(CHECKS)/bad_size.txt \
+	  || { echo "engine_size missed its fault"; exit 1; }
 	@echo "check-bad: every check fails on its faulty input"
 
 # The hand-off's SDC check must fail on constraints that lean on the sign-off installation or lack a clock

@@ -266,6 +266,122 @@ With one translator up to 24 such entries cost nothing.
 Two CLOSEs between two SOURCEs add one
 pass (512 cycles) to that window.
 
+Size
+----
+
+The lane was planned at 28,000 placed cells and the engine level, the engine
+without its lanes, at 15,000. Fill and tap cells are not counted. The engine
+level of run ``engine-10`` places 21,980 cells. ``scripts/engine_size.py``
+breaks them down from the synthesized netlist, the routed DEF and the routed
+netlist, and fails when a cell matches none of its name patterns or when the
+categories do not add up to the placed count::
+
+  python3 scripts/engine_size.py --synth build/pwt_engine/synth.v \
+    --def build/pwt_engine/final.def --netlist build/pwt_engine/final.v
+
+Synthesis gives the engine level 17,750 cells besides the six lanes.
+
+=================  =========  =============  ======  ========
+unit               registers  combinational  cells   area um2
+=================  =========  =============  ======  ========
+u_broadcast              695            715   1,410     256.5
+u_config_spine           237            284     521      89.3
+u_merge                   20             79      99      12.7
+u_merge.u_column0      1,211          3,152   4,363     663.9
+u_merge.u_column1      1,213          3,595   4,808     727.9
+u_merge.u_column2      1,220          3,630   4,850     734.5
+u_merge_output           149            425     574      77.3
+u_output_credit           14             41      55       7.6
+u_reset                    9             10      19       3.6
+u_ring_core              100            239     339      52.4
+u_ring_side              221            366     587      92.7
+tie cells                  0              2       2       0.1
+shared                     0            118     118       5.5
+other                      0              5       5       0.4
+total                  5,089         12,661  17,750   2,724.3
+=================  =========  =============  ======  ========
+
+Registers and clock gates belong to the unit in their instance name, and
+the registers column counts the 12 clock gates with the flops. A
+combinational cell belongs to the unit of the nearest registers that its
+output reaches, nearest meaning the fewest cells in between. When those
+registers lie in two or more units, the cell is counted as shared. A cell
+whose output reaches no register, because it drives only lane pins or
+output ports, takes the unit of the nearest registers in its fan-in by the
+same rule. Of the 118 shared cells, 74 lie between the two halves of the ring
+node and 42 between neighbouring parts of the merge tree. The five cells
+under other are the buffers that tie off the engine's own chain outputs
+(``scan_out[24]`` to ``[28]``) in synthesis. Scan stitching takes those
+outputs over and leaves the buffers without a load.
+
+The merge tree is four fifths of the synthesized logic. Each of its six lane
+FIFOs holds four beats of 128 bits, so the FIFOs alone have 3,072 flops, and
+the logic that writes, reads and adds them comes on top.
+
+The layout adds 4,272 cells to what synthesis gave.
+
+=================  ======  ========
+category           cells   area um2
+=================  ======  ========
+synthesized, kept  17,708   3,103.5
+hold buffers        1,487     116.2
+repeaters           2,014     204.3
+remapped gates         48       4.6
+port buffers          356      26.0
+clock tree            350      63.1
+scan-out buffers        4       0.5
+tie cells              13       0.6
+total              21,980   3,518.6
+=================  ======  ========
+
+The repeaters are the timing and design repairs' buffers (``rebuffer*``,
+``split*``, ``wire*``, ``max_cap*``, ``max_length*``, ``load_slew*``). The
+repairs also replaced 42 synthesized gates by 48 remapped ones (``remap*``)
+and resized 1,118 other synthesized cells, 13.0 um2 in all. Port buffers are
+the ``input*`` and ``output*`` cells, the clock tree counts ``clkbuf*``,
+``clkload*``, ``clktrunk*`` and ``clkroot*``, and the tie cells are the
+lanes' ``lane_id`` ties and those of the reset synchronizers. The 5,073
+DFFHQN flops all become scan flops (SDFH) of their synthesized drive or
+larger, and only the four flops with asynchronous reset in the synchronizers
+stay as they are. The scan flops take 369.8 um2 more than the DFFHQN they
+replace by the kit's Liberty areas, 0.073 um2 (a quarter more) for each flop
+of drive 1. The six lanes, 8,973 taps and 777,479 fill cells are counted
+apart, and the level has no decaps.
+
+We now plan the engine level at about 22,000 placed cells, about 17,700 of
+synthesized logic and 4,300 added by the layout. The 15,000 of the first
+plan fell short on two counts. It is below the synthesized logic alone, which
+the merge FIFOs' full 128-bit width dominates, and it has no room for the
+hold buffers, repeaters, clock tree and port buffers of the layout. The
+ceiling of the sign-off limits stays at 30,000 cells, twice the first plan,
+and ``engine-10`` uses 73% of it.
+
+Hold buffers are the layout's largest addition besides the repeaters, and
+they follow the clock. In ``engine-09`` the lanes' registers saw ``clk`` about
+35 ps ahead of the merge FIFOs at the slow corner, so hold repair padded the
+contribution paths from the lanes into the FIFOs. In ``engine-10`` the lanes'
+clock pins hang on a trunk of their own and the engine's registers are
+balanced to the lanes' registers (*Floorplan and clocking*, section *Engine
+clocking*), and hold repair needed about half as many buffers. The table
+gives both runs in the categories of the earlier cell census, which counts
+the four scan-out buffers with the clock buffers and the ``load_slew*``
+repeaters and remapped gates with the other logic.
+
+============================== ============= =============
+cells                          ``engine-09`` ``engine-10``
+============================== ============= =============
+hold buffers                   2,915         1,487
+clock buffers                  399           354
+repeaters (``rebuffer*``,      1,966         1,897
+``max_cap*``, ``max_length*``)
+output port buffers            194           194
+input port buffers             162           162
+other logic                    12,803        12,798
+scan flops                     5,073         5,073
+tie cells                      15            15
+all, without fill and taps     23,527        21,980
+============================== ============= =============
+
 Registers
 ---------
 
