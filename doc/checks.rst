@@ -248,9 +248,9 @@ Engine drop with the lanes spread
 ---------------------------------
 
 Sign-off's drop analysis draws each lane's power at one node at the lane's
-centre, where the lane draws it along its 23 M6 supply straps, so its figure
-at the engine level peaks at those six nodes (``signoff/pending``, the row
-``pwt_engine:ir``). ``scripts/ir_spread.py`` stands in for that item. It feeds
+centre, where the lane draws it along its 44 M6 supply straps (22 of each
+rail), so its figure at the engine level peaks at those six nodes.
+``scripts/ir_spread.py`` stands beside it. It feeds
 the engine's routed grid at the bump points of the engine's sign-off
 configuration and draws each lane's power, the lane's own sign-off figure,
 through taps every 1.35 um along the lane's M6 supply straps:

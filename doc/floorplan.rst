@@ -348,7 +348,7 @@ ports                     clock  func (ps)      shift (ps)
 ``le_*``                  clk    455            4000
 ``ring_in_*``,            ring   4000           4000
 ``ring_out_*``
-``scan_in``, ``scan_out`` clk    450            4000
+``scan_in``, ``scan_out`` clk    100            4000
 ``rst_n``, ``ring_rst_n`` both   bound of 909   4000
 ========================= ====== ============== ================================
 
@@ -362,8 +362,8 @@ Exceptions, each with its reason in the constraints:
   ``func``, reach only their synchronizers: the same bound and no hold check.
   In ``shift``, ``test_mode`` bypasses the synchronizers, so both resets are
   timed inputs.
-- The chain pins get half the period in ``func``, the lane ports' budget,
-  since the tester uses them only in ``shift``.
+- The chain pins get a token 100 ps in ``func``, since the tester uses them
+  only in ``shift``, where they have 4,000 ps.
 
 The engine has four core chains (``scan_in[24]`` to ``[27]``) and one ring
 chain (``scan_in[28]``); bits 0 to 23 pass to the lanes, lane i chain c on
