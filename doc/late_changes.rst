@@ -16,7 +16,8 @@ eco2     pwt_engine the merge stops while fewer than two output      ``eco/eco2_
 ======== ========== ================================================ ==================================
 
 Revision eco1 changes only the lane. The engine of eco1 is the frozen engine
-database around the changed lanes, so only its GDS is merged again. Revision
+database around the changed lanes, so its GDS is merged again and its timing
+views and constraints are written again with the eco1 lanes inside. Revision
 eco2 adds the engine's change to eco1.
 
 How a revision is built
@@ -43,9 +44,9 @@ How a revision is built
    and new cells are placed next to their pins and routed. Nothing else is
    repaired at this step.
 5. The routed repair (``flow/eco.tcl``), the fill and final views
-   (``flow/finish.tcl``) and the GDS follow as in the base flow. For the lane,
-   the abstract, pin order and timing views are written again, one corner a
-   session.
+   (``flow/finish.tcl``) and the GDS follow as in the base flow. The
+   abstract, pin order and timing views are written again, one corner a
+   session, the engine's abstract with M6 open over the reserved groups.
 
 Each revision has its own sign-off configuration
 (``signoff/pwt_lane_eco1.toml``, ``signoff/pwt_engine_eco1.toml``,
