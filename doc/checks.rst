@@ -233,7 +233,9 @@ groups are placed as the lane stands (unmirrored or mirrored about the x axis),
 the groups of all six lanes must fall on one 5.76 um grid, and no engine shape
 may reach into a row's groups anywhere across the engine's width, channels
 and edge strips included. With ``--lane-lef`` the lane's abstract must have the
-size of the lane's layout.
+size of the lane's layout. With ``--engine-lef`` no M6 obstruction of the
+engine's abstract may reach into a group, since the groups are the chip's
+(``make check-m6`` gives each revision's own abstract).
 
 ::
 
@@ -295,6 +297,14 @@ case                            fault                                        exp
 ``bad_cell_mix/pwt_lane.def``   three of four logic cells are SLVT           ``FAIL pwt_lane: SLVT is 75.0% of cells``
 ``bad_m6/pwt_lane.def``         a signal wire on M6 in the lowest reserved   ``FAIL pwt_lane: wire of crossing``
                                 group
+``bad_m6/pwt_engine.lef``       an engine abstract that blocks M6 over its   ``FAIL pwt_engine: the abstract blocks
+                                whole outline (``bad_m6/pwt_engine.def``     M6 in the reserved group``
+                                places the six lanes)
+``bad_size/``                   a cell whose name matches no category of     ``FAIL cells that match no rule (1):
+                                the engine's size breakdown                  extra_buffer_1``
+``bad_sdc/``                    hand-off constraints that source a file,     one line for each of the eight faults
+                                call the sign-off's procedures, give a       (``make check-sdc-bad``)
+                                budget without a number, or lack a clock
 ``make check-ir-bad``           the engine's layout with lanes that draw     ``FAIL VDD: drop``
                                 three times their power
 =============================== ============================================ ==========================================
@@ -325,6 +335,13 @@ timing also reports them as unconstrained endpoints.
     python3 scripts/cell_mix.py --lane-def tests/cases/bad_cell_mix/pwt_lane.def
 
     python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def
+
+    python3 scripts/m6_reservation.py --lane-def tests/cases/bad_m6/pwt_lane.def \
+      --engine-def tests/cases/bad_m6/pwt_engine.def --engine-lef tests/cases/bad_m6/pwt_engine.lef
+
+    python3 scripts/engine_size.py --synth tests/cases/bad_size/synth.v --def tests/cases/bad_size/final.def
+
+    python3 scripts/check_sdc_standalone.py tests/cases/bad_sdc/sourced.sdc tests/cases/bad_sdc/no_clock.sdc
 
 The clock check runs with ``clocks`` in place of ``timing`` and the same
 arguments (``--out build/checks/bad_clocks``).
