@@ -153,7 +153,7 @@ def write_manifest(args, lines):
         f"Hand-off views of the plane-wave translation engine, revision {args.revision}",
         "",
         "Each level's block is written by its hand-off target at make time, with the commit checked out then.",
-        "Corners: SS is the slow corner (SS libraries, max RC), TT the typical and FF the fast (FF, min RC).",
+        "Corners: SS is the slow corner (SS libraries), TT the typical and FF the fast; one set of RC rules serves them all.",
         "The Liberty views were written by the layout tool, one corner a session, on its own extraction of the",
         "routed level. That extraction (final.spef in the build folder) is an estimate and is not delivered.",
         "The SPEF files are the sign-off's extraction of each corner, copied from the folder named below.",
