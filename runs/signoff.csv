@@ -1,59 +1,75 @@
 name,figure,value
 pwt_engine,bench_box_interval_cycles,2048
+pwt_engine,bench_credit_level_0_cycles,6886
+pwt_engine,bench_credit_level_1_cycles,14326
+pwt_engine,bench_credit_level_2_cycles,10841
+pwt_engine,bench_credit_level_3_cycles,5846
 pwt_engine,bench_steady_end_ns,66936
 pwt_engine,bench_steady_start_ns,46459
 pwt_engine,bench_translators,1
 pwt_engine,box_interval_times_translators,2048
-pwt_engine,cell_area_um2,3672.79
+pwt_engine,cell_area_um2,3518.64
 pwt_engine,core_area_um2,166029
 pwt_engine,die_area_um2,167918
 pwt_engine,excepted_endpoints,344
 pwt_engine,exceptions,14
-pwt_engine,hold_slack_ns,0.010293
+pwt_engine,hold_slack_ns,0.007109
 pwt_engine,max_delays_ns,10.909
 pwt_engine,period_ns,0.909
-pwt_engine,power_mw,536.479
-pwt_engine,setup_slack_ns,0.027202
+pwt_engine,power_mw,536.242
+pwt_engine,setup_slack_ns,0.105583
 pwt_engine,synth_cells,17750
 pwt_engine,timed_endpoints,22855
-pwt_engine,wire_length_um,308605
+pwt_engine,wire_length_um,305319
 pwt_engine_eco1,bench_box_interval_cycles,2048
+pwt_engine_eco1,bench_credit_level_0_cycles,6886
+pwt_engine_eco1,bench_credit_level_1_cycles,14326
+pwt_engine_eco1,bench_credit_level_2_cycles,10841
+pwt_engine_eco1,bench_credit_level_3_cycles,5846
 pwt_engine_eco1,bench_steady_end_ns,66936
 pwt_engine_eco1,bench_steady_start_ns,46459
 pwt_engine_eco1,bench_translators,1
 pwt_engine_eco1,box_interval_times_translators,2048
-pwt_engine_eco1,cell_area_um2,3672.79
+pwt_engine_eco1,cell_area_um2,3518.64
 pwt_engine_eco1,core_area_um2,166029
 pwt_engine_eco1,die_area_um2,167918
 pwt_engine_eco1,excepted_endpoints,344
 pwt_engine_eco1,exceptions,14
-pwt_engine_eco1,hold_slack_ns,0.010293
+pwt_engine_eco1,hold_slack_ns,0.007089
 pwt_engine_eco1,max_delays_ns,10.909
 pwt_engine_eco1,period_ns,0.909
-pwt_engine_eco1,power_mw,536.615
-pwt_engine_eco1,setup_slack_ns,0.027202
+pwt_engine_eco1,power_mw,536.378
+pwt_engine_eco1,setup_slack_ns,0.105583
 pwt_engine_eco1,synth_cells,17750
 pwt_engine_eco1,timed_endpoints,22855
-pwt_engine_eco1,wire_length_um,308605
+pwt_engine_eco1,wire_length_um,305319
 pwt_engine_eco2,bench_box_interval_cycles,2048
+pwt_engine_eco2,bench_credit_level_0_cycles,0
+pwt_engine_eco2,bench_credit_level_1_cycles,5976
+pwt_engine_eco2,bench_credit_level_2_cycles,9027
+pwt_engine_eco2,bench_credit_level_3_cycles,10713
 pwt_engine_eco2,bench_steady_end_ns,66936
 pwt_engine_eco2,bench_steady_start_ns,46459
 pwt_engine_eco2,bench_translators,1
 pwt_engine_eco2,box_interval_times_translators,2048
-pwt_engine_eco2,cell_area_um2,3672.98
+pwt_engine_eco2,cell_area_um2,3518.82
 pwt_engine_eco2,core_area_um2,166029
 pwt_engine_eco2,die_area_um2,167918
 pwt_engine_eco2,excepted_endpoints,344
 pwt_engine_eco2,exceptions,14
-pwt_engine_eco2,hold_slack_ns,0.010293
+pwt_engine_eco2,hold_slack_ns,0.007089
 pwt_engine_eco2,max_delays_ns,10.909
 pwt_engine_eco2,period_ns,0.909
-pwt_engine_eco2,power_mw,536.615
-pwt_engine_eco2,setup_slack_ns,0.027134
+pwt_engine_eco2,power_mw,536.378
+pwt_engine_eco2,setup_slack_ns,0.105583
 pwt_engine_eco2,synth_cells,17712
 pwt_engine_eco2,timed_endpoints,22855
-pwt_engine_eco2,wire_length_um,308657
+pwt_engine_eco2,wire_length_um,305360
 pwt_lane,bench_box_interval_cycles,2048
+pwt_lane,bench_credit_level_0_cycles,6886
+pwt_lane,bench_credit_level_1_cycles,14326
+pwt_lane,bench_credit_level_2_cycles,10841
+pwt_lane,bench_credit_level_3_cycles,5846
 pwt_lane,bench_steady_end_ns,66936
 pwt_lane,bench_steady_start_ns,46459
 pwt_lane,bench_translators,1
@@ -70,6 +86,10 @@ pwt_lane,synth_cells,26940
 pwt_lane,timed_endpoints,29128
 pwt_lane,wire_length_um,224690
 pwt_lane_eco1,bench_box_interval_cycles,2048
+pwt_lane_eco1,bench_credit_level_0_cycles,6886
+pwt_lane_eco1,bench_credit_level_1_cycles,14326
+pwt_lane_eco1,bench_credit_level_2_cycles,10841
+pwt_lane_eco1,bench_credit_level_3_cycles,5846
 pwt_lane_eco1,bench_steady_end_ns,66936
 pwt_lane_eco1,bench_steady_start_ns,46459
 pwt_lane_eco1,bench_translators,1

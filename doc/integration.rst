@@ -1,0 +1,591 @@
+Integration notes
+=================
+
+The accelerator chip holds four copies of the plane-wave translation engine.
+Each copy is one hard block, ``pwt_engine``, of 594.000 x 282.690 um
+(engine-10). Its six direction lanes (``pwt_lane``) are placed, routed and
+merged into its GDS, so the chip sees only the engine: its abstract, its
+timing views and constraints, and the supply straps that the chip's bumps
+feed from directly above. The core clock ``clk`` runs at 909 ps (1.1 GHz).
+The ring clock ``ring_clk`` runs at 10 ns and is asynchronous to it. During
+scan shift both run at 10 ns.
+
+Every measured figure below is followed by the run that produced it. Budgets
+and limits come from the constraints and the sign-off settings and name no
+run. The layouts are those of ``lane-08`` and ``engine-10``, signed off at
+commit ``fdd99b9`` with their late-change revisions (README, *Status*).
+
+Outline and abstract
+--------------------
+
+Outline
+~~~~~~~
+
+The six lanes stand in two rows of three around a horizontal spine that
+holds the broadcast, the merge tree, the output link and the ring node. The
+upper row stands as drawn and the lower row is mirrored about the x axis, so
+every lane turns its port edge to the spine and keeps one pin order along it.
+Every run on record has the engine itself as drawn (R0), and no run covers a
+mirrored or rotated engine.
+
+================================ ========================= ==================
+quantity                         value                     run
+================================ ========================= ==================
+die                              594.000 x 282.690 um      engine-10
+die area, goal 168,500 um2       167,918 um2               signoff-engine-07
+core area                        166,029 um2               signoff-engine-07
+lane                             185.760 x 123.930 um      lane-07
+channel between lanes of a row   11.664 um                 engine-04
+west and east edge strips        6.48 um                   engine-04
+spine                            32.672 um                 engine-04
+================================ ========================= ==================
+
+========= ============= ========= ============ ==============
+instance  ``lane_id``   row       column       orientation
+========= ============= ========= ============ ==============
+xpos      0 (+x)        upper     west         R0
+xneg      1 (-x)        lower     west         MX
+ypos      2 (+y)        upper     middle       R0
+yneg      3 (-y)        lower     middle       MX
+zpos      4 (+z)        upper     east         R0
+zneg      5 (-z)        lower     east         MX
+========= ============= ========= ============ ==============
+
+Instance names carry the prefix ``u_lane_`` (``u_lane_xpos`` and so on). The
+upper lanes stand at y = 157.696 um and the lower lanes, mirrored, at
+y = 1.094 um, with their columns at x = 6.480, 203.904 and 401.328 um
+(engine-10).
+
+Pins
+~~~~
+
+Signal pins stand on all four edges. Every pin is 0.432 um long, and
+0.024 um wide on M4 and M5 and 0.032 um wide on M7.
+
+======== ================================================ ===== ===========================
+edge     ports                                            layer where
+======== ================================================ ===== ===========================
+west     ``mp_valid``, ``mp_first``, ``mp_data[127:0]``,  M4    along the spine, ``rst_n``
+         ``mp_ready``, ``rst_n``                                in the middle of the
+                                                                multipole bits
+east     ``le_valid``, ``le_first``, ``le_data[127:0]``,  M4    along the spine
+         ``le_credit``, ``le_tx_up``, ``le_rx_up``
+north    ``ring_in_valid``, ``ring_in_data[31:0]``,       M5    over the channel between
+         ``ring_out_valid``, ``ring_out_data[31:0]``,           ``u_lane_ypos`` and
+         ``ring_clk``, ``ring_rst_n``                           ``u_lane_zpos``
+south    ``scan_en``, ``test_mode``, ``scan_in[28:0]``,   M5    half over each of the two
+         ``scan_out[28:0]``                                     channels of the lower row
+south    ``clk``                                          M7    x = 297.040 um, the middle
+                                                                of the edge
+======== ================================================ ===== ===========================
+
+Within each edge the pins follow the netlist's port order, spread evenly over
+the span. The hand-off's pin-order file (``pwt_engine.pins``) gives the edge,
+the position along it, the direction and the layer of each of the 394 pins.
+
+Layers
+~~~~~~
+
+The engine routes signals on M1 to M7. M8 and M9 carry power only.
+
+========== ================================================ ==================================
+layer      use in the engine                                in the engine's abstract
+========== ================================================ ==================================
+M1 to M3   cells, rails and signals of the engine and the   blocked over the whole outline
+           lanes
+M4         signals, west and east pins                      blocked, pins on the edges
+M5         signals, straps, north and south pins            blocked, pins on the edges
+M6         signals and straps outside the reserved groups   blocked but for the 44 reserved
+                                                            groups, open across the whole
+                                                            width
+M7         signals, the ``clk`` pin's wire, and VDD and     blocked, ``clk`` pin on the south
+           VSS straps of 0.544 um at 5.4 um, every 2.7 um   edge
+           over the lanes
+M8         power only, 2.0 um straps at 6 um for each rail  blocked over the whole outline
+M9         power only, 2.0 um straps at 6 um for each       blocked, the straps are the
+           rail, the engine's supply pins                   ``VDD`` and ``VSS`` pins
+========== ================================================ ==================================
+
+The layout tool writes the abstract with every occupied layer blocked over
+the whole outline. ``flow/engine_abstract.py`` then cuts the M6 obstruction
+into the 45 strips between the reserved groups, so that the groups stay open
+for the chip's router, and ``make check-m6`` fails on an engine abstract that
+blocks any group.
+
+The lane's abstract is used inside the engine only. It blocks M1 to M4, M5
+above a 0.6 um strip along the pins, and M6 everywhere but the supply straps,
+with the reserved groups as obstructions of their own.
+
+Reserved M6 tracks
+~~~~~~~~~~~~~~~~~~
+
+Part of M6 over the lanes is kept for the chip's buses between neighbouring
+engines. M6 runs horizontally on a 0.064 um pitch. In every period of 90
+tracks (5.76 um) the first 30 tracks, a group 1.888 um high, carry no lane
+wiring and no supply. The engine continues each row's groups over the
+channels and the edge strips as routing obstructions, so a group is free
+across the whole width of the engine.
+
+========================================== ========================================
+quantity                                   value
+========================================== ========================================
+M6 pitch                                   0.064 um
+period                                     90 tracks, 5.76 um
+group                                      30 tracks, 1.888 um
+groups of an upper lane with origin y0     y0 + 5.76 p to y0 + 5.76 p + 1.888 um
+groups of a lower lane with top y1         y1 - 5.76 p - 1.888 um to y1 - 5.76 p
+groups in each row                         22 (p = 0 to 21)
+y0 of the upper row, y1 of the lower row   157.696 um, 125.024 um (engine-10)
+groups as the engine's abstract shows them open on M6 from x = 0 to 594 um
+========================================== ========================================
+
+Within a lane the groups lie at y = 0 to 1.888, 5.760 to 7.648 and 11.520 to
+13.408 um from its origin, and so on upwards. The spine is 6 x 5.76 - 1.888 =
+32.672 um high, which puts the groups of both rows on one 5.76 um grid. No
+engine or lane shape reaches into a group (``make check-m6`` on the data of
+signoff-engine-07). The engine's M7 straps join the lanes' M6 straps with
+vias that land on the straps alone, never in a group.
+
+Note that the lane's abstract shows the groups as obstructions, because
+nothing inside the engine may use them. The engine's abstract shows them
+open, since they are the chip's.
+
+Power grid and bumps
+~~~~~~~~~~~~~~~~~~~~
+
+The engine is fed from the chip's bumps through its M9 straps. Each rail's
+bumps stand on a 50 um grid, the two rails 25 um apart in x and in y, and
+each 16 um pad feeds the M9 straps of its rail that run under it. The grid
+and every drop figure below assume the array centred on the die, with the
+same margin at opposite edges.
+
+========================================== ========================================
+bump array in the engine's coordinates     value
+========================================== ========================================
+first VDD bump                             (9.5, 16.345) um
+first VSS bump                             (34.5, 41.345) um
+pitch of each rail                         50 um in x and in y
+pad                                        16 um
+bumps over one engine                      72 VDD and 60 VSS, each with 24 source
+                                           points (engine-07)
+sources in the drop analysis               1,728 VDD and 1,440 VSS points, one
+                                           every 2 um along each strap under a pad
+                                           (engine-07)
+========================================== ========================================
+
+The chip must keep this phase for every engine. With the array started at
+(25, 25) um instead, the last VDD row lay 57 um below the upper lanes' top
+edge and the drop there was twice that at the lower lanes (3.99% against
+1.7%, the project's own check on engine-06).
+
+Clocks
+------
+
+``clk`` clocks everything but the ring half of the ring node and the ring
+chain, which run on ``ring_clk``. The two clocks meet only inside the ring
+node and the reset block, through two-flop synchronizers, so the chip needs
+no balance between them.
+
+``clk`` enters on M7 in the middle of the south edge, at x = 297.040 um.
+Its wire crosses the lower middle lane on M7, between two of the lane's
+supply straps, and reaches the spine at the root point (297.04, 141.36) um,
+141 um from the pin. There the clock splits. A trunk of BUFx16f drives the
+six lanes' clock pins, two stages to each column of lanes with a matched
+delay, and the tree builder's register tree drives the engine's own
+registers, delayed as a whole so that their mean arrival meets the lanes'
+registers' (the floorplan and clocking document, section Engine clocking).
+No cell stands between the pin and the root point, so the chip's driver sees
+the 141 um of wire and two buffer inputs.
+
+``ring_clk`` enters on the north edge with the ring ports, on M5, and has a
+small tree of its own.
+
+The figures below are the project's own clock check (``make check-clocks``)
+on the sign-off's netlists and parasitics of ``signoff-engine-07`` and
+``signoff-lane-05``, counted from the pin with the constraints' BUFx2 driver.
+That check runs the slow and the fast corner only.
+
+============================================== ====== ====================================
+figure                                         corner value
+============================================== ====== ====================================
+``clk``, pin to the engine's own registers     SS     395.9 to 432.2 ps, mean 418.3 ps
+``clk``, pin to the engine's own registers     FF     215.7 to 244.5 ps, mean 232.3 ps
+``clk``, pin to the lanes' registers           SS     421.1 to 458.4 ps, lane means 431.1
+                                                      to 441.6 ps
+``clk``, pin to the lanes' registers           FF     231.2 to 277.6 ps, lane means 240.5
+                                                      to 260.6 ps
+``clk`` skew, the engine's own registers       SS, FF 36.4 ps, 28.8 ps
+``clk`` skew, all 45,431 registers             SS, FF 62.5 ps, 61.9 ps
+lanes' registers after the engine's (means)    SS, FF 13 to 23 ps, 8 to 28 ps
+``ring_clk``, pin to its 224 registers         SS, FF 145.9 to 151.2 ps, 88.1 to 92.7 ps
+============================================== ====== ====================================
+
+The engine's timing views carry its insertion delay as the clock tree paths
+of ``clk``, from an ideal driver. At an input slew of 20 ps they are:
+
+====== ======================= =======================
+corner ``min_clock_tree_path``  ``max_clock_tree_path``
+====== ======================= =======================
+SS     286.2 ps                369.6 ps
+TT     217.2 ps                286.9 ps
+FF     172.6 ps                239.5 ps
+====== ======================= =======================
+
+The layout tool writes the latest clock pin of the level into
+``max_clock_tree_path``, so a chip tree built from the view balances the
+engine to its latest register, not to the registers' mean. The port budgets
+below count from the mean, which lies 13.9 ps before the latest register at
+SS. A chip tree balanced to the view then clocks the engine's registers about
+that much ahead of its own, which takes 14 ps from each input budget and
+gives it to the outputs.
+
+The specification gives no clock limits. The project's own, in shares of the
+909 ps period, are 5% of skew within a level (45.5 ps), 10% across the
+hierarchy (91 ps) and 60% of latency (545 ps). All are met.
+
+Both modes use 27 ps of setup and 8 ps of hold uncertainty, 5% derates on
+cells and nets, and 10% on the memories.
+
+Interface timing
+----------------
+
+A budget is the part of the period that lies outside the engine, counted
+from the mean clock arrival at the engine's own registers, not from the clock
+pin. An input budget is the time that the chip may use before the pin, and an
+output budget the time that it needs after the pin. A minimum of 0 ps lets an input change from that mean
+arrival on, and asks for no hold time after an output pin.
+
+===================================================== ===== ============ ================== ===================
+ports                                                 dir   clock        func max, min (ps) shift max, min (ps)
+===================================================== ===== ============ ================== ===================
+``mp_valid``, ``mp_first``, ``mp_data``               in    ``clk``      410, 0             4000, 0
+``mp_ready``                                          out   ``clk``      410, 0             4000, 0
+``le_credit``, ``le_rx_up``                           in    ``clk``      455, 0             4000, 0
+``le_valid``, ``le_first``, ``le_data``, ``le_tx_up`` out   ``clk``      455, 0             4000, 0
+``ring_in_valid``, ``ring_in_data``                   in    ``ring_clk`` 4000, 0            4000, 0
+``ring_out_valid``, ``ring_out_data``                 out   ``ring_clk`` 4000, 0            4000, 0
+``scan_in[27:0]``, ``scan_out[27:0]``                 both  ``clk``      100, 0             4000, 0
+``scan_in[28]``, ``scan_out[28]``                     both  ``ring_clk`` 100, 0             4000, 0
+``scan_en``, ``test_mode``                            in    ``clk``      held at 0          held at 1
+``rst_n``                                             in    ``clk``      909 bound          4000, 0
+``ring_rst_n``                                        in    ``ring_clk`` 909 bound          4000, 0
+===================================================== ===== ============ ================== ===================
+
+Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output sees 5 fF.
+The engine's timing views are written without that driver, so that the
+chip's own drivers count once.
+
+The functional mode has these exceptions, each with its reason in the
+constraints:
+
+- ``rst_n`` and ``ring_rst_n`` are asserted asynchronously and reach only
+  their synchronizers. They are bounded by one core period, without clock
+  latency, and have no hold check. In ``shift``, ``test_mode`` bypasses the
+  synchronizers, so both resets are timed inputs.
+- Paths between ``clk`` and ``ring_clk`` go through the ring node's
+  handshake. They are bounded by one core period (one shift period in
+  ``shift``), without clock latency, and have no hold check.
+- The chain pins get a token 100 ps in ``func``, since the tester uses them
+  only in ``shift``.
+
+The lanes' own constraints, which the hand-off carries with the lane views,
+give every lane port 450 ps in ``func`` and 4,000 ps in ``shift`` (25 ps
+minimum on inputs, 0 ps on outputs), with a ``BUFx4_ASAP7_75t_L`` driver and
+10 fF, counted from the lane registers' mean arrival.
+
+Resets and bring-up
+-------------------
+
+The core reset ``rst_n`` and the ring reset ``ring_rst_n`` are active low.
+Each is asserted asynchronously and released through its own two-flop
+synchronizer in the engine. Both clocks must run while a reset is asserted.
+
+============== ======================================= ================================
+reset          minimum length                          what it clears
+============== ======================================= ================================
+``rst_n``      5 ``ring_clk`` and 32 ``clk`` cycles    every ``clk`` register of the
+                                                       engine and the lanes
+``ring_rst_n`` 5 ``ring_clk`` and 32 ``clk`` cycles    the ring half of the ring node
+                                                       and the crossing on both sides
+============== ======================================= ================================
+
+At a 10 ns ring clock the ring cycles set the minimum, 50 ns, and the
+project's reset check holds both resets for 60 ns. The records set no order
+between the two releases. A normal bring-up runs as follows.
+
+1. Start ``clk`` and ``ring_clk`` with both resets low and with ``scan_en``
+   and ``test_mode`` low.
+2. Hold both resets for their minimum length, then release them.
+3. ``mp_ready``, ``le_valid`` and ``le_tx_up`` are known from the third
+   ``clk`` edge, and ``ring_out_valid`` from the third ``ring_clk`` edge.
+   The lanes leave reset about 6 cycles after the engine, through the
+   engine's reset pipeline and their own pin register, and their outputs are
+   known from the sixteenth ``clk`` edge (``make check-reset`` on the data of
+   signoff-engine-06, from the same RTL; the check passed again on that of
+   signoff-engine-07).
+4. ``le_tx_up`` rises, and the output link comes up as described below.
+5. ``mp_ready`` rises once every lane has returned its first credits.
+6. Tables, shifts and ``CONTROL.run`` are written over the ring (the interfaces
+   document, section Lane registers).
+
+The memories are not reset, so the tables survive a core reset, but CONTROL
+and SHIFT must be written again after it.
+
+A reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A core reset alone
+  clears the lanes' queues, slot state, flags, counters and registers, the
+  broadcast and merge pipelines, every credit counter and the crossing's core
+  half. Messages and results in flight are lost. ``mp_ready`` and
+  ``le_tx_up`` are low from the third ``clk`` edge after ``rst_n`` falls,
+  and the ring half answers every request for this node with NOT_SERVED.
+A ring reset alone
+  clears the ring half, which drives no packet while in reset. Packets that
+  arrive during it, or within four ring cycles after ``ring_rst_n`` rises,
+  are lost. A request being served gets no reply. The core half ends the
+  handshake, and the data path is not affected.
+
+An interrupted write may or may not have taken effect in either case.
+
+Output link
+~~~~~~~~~~~
+
+The link is up while ``le_tx_up`` and ``le_rx_up`` are both high. The
+engine's credit counter is zero while the link is down and counts only the
+credits that arrive while it is up. The receiver in the chip (the
+local-evaluation block) has a 16-beat buffer and must keep these rules:
+
+1. It raises ``le_rx_up`` when its own reset has ended, no later than its
+   first credit. Once low, ``le_rx_up`` stays low for at least two cycles.
+2. When it sees ``le_tx_up`` rise, or its own ``le_rx_up`` rise while
+   ``le_tx_up`` is high, it empties its buffer and returns exactly 16
+   credits on ``le_credit``, one per cycle in which it is high.
+3. It returns no credit while ``le_tx_up`` is low, and discards every beat
+   that arrives while its ``le_rx_up`` is low.
+4. It drops a partial result when a beat with ``le_first`` arrives.
+
+Under these rules a reset of either side alone never overruns the receiver
+and never leaves the link without credits. Results in flight are lost, and a
+result cut short is dropped by the receiver.
+
+Framing
+~~~~~~~
+
+The first beat of every multipole message has ``mp_first`` high. A beat with
+``mp_first`` high always starts a new message, and a message that it cuts
+short is discarded whole. Beats with ``mp_first`` low that arrive while a
+lane expects a header are discarded, so after a core reset the input stream
+resumes cleanly at the next first beat.
+
+Each result is three beats, the header with ``le_first`` high. Between beats
+``le_valid`` and ``le_first`` are low and ``le_data`` holds the last beat
+sent. Results leave in the order of their CLOSEs.
+
+Ring node
+~~~~~~~~~
+
+A ring packet is two beats on consecutive ``ring_clk`` cycles, and packets
+are separated by at least one idle cycle. The node passes packets that are
+not for it at a fixed latency and serves one request at a time. A request for
+this node gets a NOT_SERVED reply in its own place in the stream when
+
+- the node is serving another request,
+- the core is in reset,
+- the core was reset at any time before the reply of a served request left,
+  even where the access had finished, or
+- it arrives within about two ring cycles after a ring reset, while the
+  core's state is synchronized again.
+
+The ring master must repeat a request that was answered NOT_SERVED or lost
+in a reset, as the testbench's master does.
+
+Test
+----
+
+The engine has 29 scan chains. Each lane has four chains on ``clk``, which
+the engine passes to its pins, and the engine has four core chains on
+``clk`` and one ring chain on ``ring_clk``. Chain ``c`` of the lane with
+``lane_id`` i is on bit 4i + c.
+
+============= ============ ============================ ================= ===================
+bits          clock        lane, chains                 length (flops)    scan_in to scan_out
+============= ============ ============================ ================= ===================
+0 to 3        ``clk``      ``u_lane_xpos``, 0 to 3      1690, 1691, 1691, chain 0 as is, 1 to
+                                                        1691              3 inverted
+4 to 7        ``clk``      ``u_lane_xneg``, 0 to 3      the same          the same
+8 to 11       ``clk``      ``u_lane_ypos``, 0 to 3      the same          the same
+12 to 15      ``clk``      ``u_lane_yneg``, 0 to 3      the same          the same
+16 to 19      ``clk``      ``u_lane_zpos``, 0 to 3      the same          the same
+20 to 23      ``clk``      ``u_lane_zneg``, 0 to 3      the same          the same
+24 to 27      ``clk``      engine core chains           1212, 1213, 1213, 24 as is, 25 to 27
+                                                        1213              inverted
+28            ``ring_clk`` engine ring chain            222               as is
+============= ============ ============================ ================= ===================
+
+The kit's scan flops have only an inverting output, so a chain of odd length
+inverts. The lengths and inversions are those that the project's scan check
+traced in the sign-off's netlists of ``signoff-engine-07`` and
+``signoff-lane-05`` (``make check-scan``), where all 29 chains shifted. The
+longest chain sets the shift length, 1,691 cycles.
+
+Shift runs at 10 ns on both clocks (100 MHz), with 4,000 ps of budget on
+each side of every chain pin. ``scan_en`` and ``test_mode`` change only while
+the clocks stand still between shift and capture, and the constraints hold
+them at 1 in ``shift`` and at 0 in ``func``. ``test_mode`` puts the clock
+gates and both reset synchronizers under tester control, so the tester drives
+``rst_n`` and ``ring_rst_n`` directly. The lanes keep a ``test_mode`` port
+but do not use it.
+
+The chains reach the chip's test controller through the ``scan_in`` and
+``scan_out`` pins on the engine's south edge, 116 chains for four engines.
+The controller must shift chain 28 of every engine with ``ring_clk`` and the
+other 28 with ``clk``.
+
+Power and static drop
+---------------------
+
+Power is that of the sign-off's workload run (``+test=workload`` with
+``ring_clk`` at 10 ns) at the typical corner, sign-off's default, in which
+every lane retires one source box every 2,048 cycles. The engine's figure
+covers the whole block, six lanes of 89.1 mW each included.
+
+=============== ========== ============ ==========================
+level           revision   power, TT    run
+=============== ========== ============ ==========================
+``pwt_lane``    base       89.1 mW      signoff-lane-05
+``pwt_lane``    eco1       89.1 mW      signoff-lane-eco1-02
+``pwt_engine``  base       536.2 mW     signoff-engine-07
+``pwt_engine``  eco1       536.4 mW     signoff-engine-eco1-03
+``pwt_engine``  eco2       536.4 mW     signoff-engine-eco2-03
+=============== ========== ============ ==========================
+
+The static drop is shared per rail. Of 3%, the lane has 1.0% from its M6
+straps down, and the engine has 2.0% from the bump pads down to the lanes'
+straps. The shares add to the whole 3%, so nothing of it is left for the
+chip's grid above the bumps, and any drop there comes on top of the 3% unless
+the chip's own budget allows for it.
+
+=================== ====================================== ============ ============ ======================
+level, revision     analysis                               VDD          VSS          run
+=================== ====================================== ============ ============ ======================
+lane, base          sign-off, limit 1.0%                   0.85%        0.94%        signoff-lane-05
+lane, eco1          sign-off, limit 1.0%                   0.85%        0.94%        signoff-lane-eco1-02
+engine, base        sign-off, limit 2.0%                   1.86%        1.54%        signoff-engine-07
+engine, base        own check, lanes along their straps    0.83%        0.93%        signoff-engine-07
+engine, eco1        sign-off, limit 2.0%                   1.86%        1.54%        signoff-engine-eco1-03
+engine, eco1        own check, lanes along their straps    0.83%        0.93%        signoff-engine-eco1-03
+engine, eco2        sign-off, limit 2.0%                   1.86%        1.54%        signoff-engine-eco2-03
+engine, eco2        own check, lanes along their straps    0.83%        0.93%        signoff-engine-eco2-03
+=================== ====================================== ============ ============ ======================
+
+The sign-off's analysis draws each lane's power at one node at the lane's
+centre, so at the engine it reads higher than the lanes' real drop. The
+project's own check draws it along the lanes' M6 straps and stands beside it
+(the project checks document, section Engine drop with the lanes spread).
+Added at their worst points, which need not coincide, the base revision's
+sign-off figures use 2.71% of VDD and 2.48% of VSS.
+
+Revisions and hand-off views
+----------------------------
+
+Two late changes follow the frozen base revision, each made on the routed
+databases (the late changes document).
+
+======== ======================================== ======================================
+revision lane                                     engine
+======== ======================================== ======================================
+base     frozen RTL, narrowing drops the low      frozen RTL, the merge takes a beat
+         bits and saturates                       while one or more credits remain
+eco1     narrowing rounds to nearest, ties away   the base engine's layout around the
+         from zero, then saturates                eco1 lanes, its GDS merged again
+eco2     the eco1 lane                            the merge stops while fewer than two
+                                                  credits remain, so the receiver always
+                                                  keeps one entry free
+======== ======================================== ======================================
+
+The eco1 lane kept its ports, pins, pin order, outline and clock tree, and
+moved 51 cells (signoff-lane-eco1-02). The eco2 engine kept its ports, pins,
+outline and clock tree and added 2 cells and moved none (signoff-engine-eco2-03). The
+rounding changes the results of eco1 and eco2 against the base, and the
+credit reserve of eco2 keeps the receiver at 15 beats or fewer.
+
+========== ============== ====================== ========== ========== ============
+revision   level          sign-off               setup, SS  hold, FF   verdict
+========== ============== ====================== ========== ========== ============
+base       ``pwt_lane``   signoff-lane-05        +38.0 ps   +2.7 ps    SIGNOFF PASS
+base       ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF PASS
+eco1       ``pwt_lane``   signoff-lane-eco1-02   +21.2 ps   +2.7 ps    SIGNOFF PASS
+eco1       ``pwt_engine`` signoff-engine-eco1-03 +105.6 ps  +7.1 ps    SIGNOFF PASS
+eco2       ``pwt_engine`` signoff-engine-eco2-03 +105.6 ps  +7.1 ps    SIGNOFF PASS
+========== ============== ====================== ========== ========== ============
+
+Flat timing of the engine with its lanes gave, in ``func``, +34.5 ps of
+setup and +2.7 ps of hold on the base (``make checks`` on the data of
+signoff-engine-07), and +12.0 ps and +2.7 ps on the revisions (``make checks-eco1``,
+``make checks-eco2``).
+
+``make handoff`` collects the base views and ``make eco-handoff`` those of
+the revisions, in ``build/handoff/REVISION/LEVEL`` for the revisions
+``base``, ``eco1`` and ``eco2`` and the levels ``pwt_lane`` and
+``pwt_engine``. Every folder holds the same set of files, and each revision
+has a ``MANIFEST.txt`` with every file's source and checksum, the commit and
+the sign-off run that gave the parasitics.
+
+======================================= ==============================================
+file                                    content
+======================================= ==============================================
+``LEVEL.gds``                           layout, the engine's with its lanes
+``LEVEL.lef``                           abstract
+``LEVEL.pins``                          pin order, by edge and position along it
+``LEVEL.v``                             final netlist of the routed layout
+``LEVEL_SS.lib``, ``_TT``, ``_FF``      timing view at each corner, one corner a
+                                        session
+``LEVEL_SS.spef``, ``_TT``, ``_FF``     the sign-off's extracted parasitics at each
+                                        corner
+``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` constraints of each mode, every port budget a
+                                        number, sourcing nothing
+======================================= ==============================================
+
+The engine's netlist holds the six lanes as blocks, so a flat netlist needs
+the lane's netlist of the same revision beside it. Revision eco2 keeps the
+lane of eco1. The engine of eco1 is the base engine's layout, netlist and
+parasitics, with its GDS merged again with the eco1 lanes and its timing
+views and constraints written again with the eco1 lanes inside. The SDC files
+are the layout tool's resolved constraints. They name a reference register
+for each port budget (``-reference_pin``), the register nearest the mean
+arrival, and ``scripts/check_sdc_standalone.py`` rejects any that sources a
+file or calls the sign-off's procedures.
+
+Known limits
+------------
+
+- The memories have typical-only timing views. They are derated by 10%
+  instead of 5%, and every figure that involves a memory is an estimate.
+- The sign-off's DRC deck runs on 348 of 1,740 of the engine's windows
+  (signoff-engine-07) and on 50 of the lane's 247 (signoff-lane-05), as the
+  command draws them. Antennas are not checked, since the kit has no antenna
+  rules.
+- The sign-off's drop analysis draws each lane's power at the lane's centre,
+  so its engine figure reads high. The project's own check stands beside it.
+- The clock figures assume the constraints' BUFx2 driver at ``clk``, which
+  drives 141 um of M7 to the root point with no cell between. A weaker driver
+  adds to every register alike. The project's clock limits are its own
+  choice, and the specification gives none.
+- Hold has the least margin in the lane, +2.7 ps at FF (signoff-lane-05) and
+  +2.7 ps in flat timing (signoff-engine-07).
+- Capture with ``test_mode`` high is timed in neither mode, since ``func``
+  holds ``test_mode`` at 0 and ``shift`` holds ``scan_en`` at 1. The
+  project's scan check does not test capture or the chain order against a
+  test program.
+- The late change of eco2 is reached by two bench runs (``regs`` and
+  ``credit``) and by an RTL assertion (the verification plan, section Output
+  link at its last credits).
+- The engine of eco1 has no frozen check, because its layout is the base
+  engine's own DEF, which the sign-off refuses to compare with itself
+  (signoff-engine-eco1-01). The lane's revision has its own.
+- With one translator, the accumulator bank's same-address forward path and
+  the sequencer's second-entry path cannot be reached. They are kept so that
+  ``TRANSLATORS`` = 2 still builds.
+- No run covers an engine placed mirrored or rotated, and the bump phase
+  above is given for the engine as drawn.
