@@ -220,6 +220,11 @@ lanes' registers after the engine's (means)    SS, FF 13 to 23 ps, 8 to 28 ps
 ``ring_clk``, pin to its 224 registers         SS, FF 145.9 to 151.2 ps, 88.1 to 92.7 ps
 ============================================== ====== ====================================
 
+The sign-off's own clock check times the engine's 402 port registers at all
+three corners. Their mean arrival is 391.5 ps at SS, 279.6 ps at TT and
+217.7 ps at FF, and they lie within 17.5, 10.5 and 11.5 ps of that mean
+(signoff-engine-07).
+
 The engine's timing views carry its insertion delay as the clock tree paths
 of ``clk``, from an ideal driver. At an input slew of 20 ps they are:
 
@@ -251,9 +256,10 @@ Interface timing
 
 A budget is the part of the period that lies outside the engine, counted
 from the mean clock arrival at the engine's own registers, not from the clock
-pin. An input budget is the time that the chip may use before the pin, and an
-output budget the time that it needs after the pin. A minimum of 0 ps lets an input change from that mean
-arrival on, and asks for no hold time after an output pin.
+pin. An input budget is the time that the chip may use before the pin, and
+an output budget the time that it needs after the pin. A minimum of 0 ps lets
+an input change from that mean arrival on, and asks for no hold time after an
+output pin.
 
 ===================================================== ===== ============ ================== ===================
 ports                                                 dir   clock        func max, min (ps) shift max, min (ps)
