@@ -252,3 +252,7 @@ eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIE
 	  --note "the lane of revision eco1, unchanged in eco2"
 	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_engine --gds $(ECO2_ENGINE)/final.gds --netlist $(ECO2_ENGINE)/final.v \
 	  --layout $(ECO2_ENGINE) --views $(ECO2_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO2_SIGNOFF)
+
+# Each revision's checks read its engine's abstract
+checks-eco1: $(ECO1_ENGINE_VIEWS)/pwt_engine.lef
+checks-eco2: $(ECO2_ENGINE_VIEWS)/pwt_engine.lef
