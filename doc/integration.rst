@@ -13,7 +13,11 @@ scan shift both run at 10 ns.
 Every measured figure below is followed by the run that produced it. Budgets
 and limits come from the constraints and the sign-off settings and name no
 run. The layouts are those of ``lane-08`` and ``engine-10``, signed off at
-commit ``fdd99b9`` with their late-change revisions (README, *Status*).
+commit ``fdd99b9`` with their late-change revisions (README, *Status*), and
+again from a fresh clone in release 1.0, commit ``51805c5``, with every
+sign-off under the release bars (run record ``release-1.0``). The release
+gave the same figures, layouts and views, so the runs named below stand for
+it, and its hand-off is the one that these notes describe.
 
 Outline and abstract
 --------------------
@@ -536,7 +540,9 @@ the revisions, in ``build/handoff/REVISION/LEVEL`` for the revisions
 ``base``, ``eco1`` and ``eco2`` and the levels ``pwt_lane`` and
 ``pwt_engine``. Every folder holds the same set of files, and each revision
 has a ``MANIFEST.txt`` with every file's source and checksum, the commit and
-the sign-off run that gave the parasitics.
+the sign-off run that gave the parasitics. The manifests of release 1.0 name commit
+``51805c5``, and copies of them, with each file's checksum, are kept with its
+run record (``runs/release-1.0/``).
 
 ======================================= ==============================================
 file                                    content

@@ -52,3 +52,9 @@ engine-10   routed            +98.0  0     +12.1 5        0     594.0 x 282.7 cl
                                                                                to the lanes; 21,980 cells;
                                                                                ``engine-10-route.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
+
+Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
+revisions ``eco1-01`` and ``eco2-01`` from the RTL on a fresh clone, with the
+same layouts, and signed them off under the release bars; its record is
+``release-1.0.rst``, with copies of its hand-off manifests in
+``release-1.0/``.
