@@ -576,7 +576,9 @@ Known limits
   instead of 5%, and every figure that involves a memory is an estimate.
 - The sign-off's DRC deck runs on 348 of 1,740 of the engine's windows
   (signoff-engine-07) and on 50 of the lane's 247 (signoff-lane-05), as the
-  command draws them. Antennas are not checked, since the kit has no antenna
+  command draws them. Further draws on the release's layouts (drc-draws-01)
+  found no violation and cover 943 of the engine's windows and 138 of the
+  lane's; the rest has not been run through the deck. Antennas are not checked, since the kit has no antenna
   rules.
 - The sign-off's drop analysis draws each lane's power at the lane's centre,
   so its engine figure reads high. The project's own check stands beside it.

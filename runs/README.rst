@@ -58,3 +58,6 @@ revisions ``eco1-01`` and ``eco2-01`` from the RTL on a fresh clone, with the
 same layouts, and signed them off under the release bars; its record is
 ``release-1.0.rst``, with copies of its hand-off manifests in
 ``release-1.0/``.
+
+``drc-draws-01.rst`` records further draws of the sign-off's DRC windows on
+the release's layouts (``--only drc`` with other seeds).

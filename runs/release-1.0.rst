@@ -175,7 +175,8 @@ What this release does not cover
 
 The release changes nothing in the list of open points in the README
 (*Known weaknesses*): the DRC deck's share of windows (348 of 1,740 in the
-engine, 50 of 247 in the lane), no frozen check for the eco1 engine, the
+engine, 50 of 247 in the lane; further draws after the release, in
+``drc-draws-01.rst``, found no violation and raised these to 943 and 138), no frozen check for the eco1 engine, the
 unbuffered ``clk`` wire over a lane, the engine's hold at +7.1 ps against the
 flow's 12 ps margin, the floorplan scripts' truncating "up" rounding and
 six loadless cells in the engine.
