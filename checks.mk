@@ -1,6 +1,6 @@
 # Model, testbench, continuous integration and sign-off runs
 
-.PHONY: model cases bench ci ci-signoff-engine ci-signoff-lane ci-early ci-eco
+.PHONY: model cases bench bench-version-bad ci ci-signoff-engine ci-signoff-lane ci-early ci-eco
 
 SIGNOFF_JOBS ?= 4
 
@@ -16,6 +16,20 @@ bench:
 	@signoff run signoff/pwt_engine.toml --only lock,design,bench --out build/so-bench-engine -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_lane.toml --only lock,design,bench --out build/so-bench-lane -j $(SIGNOFF_JOBS)
 
+# Runs of the bench in the simulator, outside the sign-off: the memory models and models of the kit
+# cells that the RTL instantiates
+BENCH_MODELS := $(sort $(wildcard rtl/macros/*.v)) tests/engine/ICGx1_ASAP7_75t_L.sv tests/engine/TIEHIx1_ASAP7_75t_L.sv \
+  tests/engine/TIELOx1_ASAP7_75t_L.sv
+BENCH_JOBS ?= 4
+bench_runs = $(check_tools) python3 tests/bench_runs.py --models "$(BENCH_MODELS)" --jobs $(BENCH_JOBS)
+
+# The version check must fail when the bench expects another version than the RTL's
+bench-version-bad:
+	@$(bench_runs) designs/pwt_engine.json --runs +test=workload --plusargs "+lane_version=2 +engine_version=2" \
+	  --out build/bench-version-bad --expect "ENGINE_INFO 00001601, status 0, expected version 2" \
+	  $(foreach lane,0 1 2 3 4 5,"LANE_INFO of lane $(lane) is 0000011$(lane), status 0, expected version 2")
+	@echo "bench-version-bad: the bench fails on a version that the RTL does not read"
+
 ci-signoff-engine:
 	@signoff run signoff/pwt_engine.toml --only lock,design,bench,coverage,mutants --out build/so-ci-engine -j $(SIGNOFF_JOBS)
 
@@ -27,13 +41,16 @@ ci-early: ci-flow $(ENGINE)/synth.v
 	@signoff run signoff/pwt_lane.toml --early $(LANE)/global_legal.def --out build/so-early-lane -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 
-# testbench of the late-change revisions, on their patched RTL and cases
-ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json
+# testbench of the late-change revisions, on their patched RTL and cases; the bench of eco3 must also
+# fail on the RTL of eco2 and on every mutant of its change
+ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/eco3/pwt_engine.json
 	@signoff run signoff/pwt_lane_eco1.toml --only lock,design,bench --out build/so-ci-eco1 -j 2
 	@signoff run signoff/pwt_engine_eco2.toml --only lock,design,bench --out build/so-ci-eco2 -j 2
+	@signoff run signoff/pwt_engine_eco3.toml --only lock,design,bench --out build/so-ci-eco3 -j 2
+	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants BENCH_JOBS=2
 
 # everything that continuous integration runs; the four groups run side by side
-ci: model check-floorplan-bad check-bad check-sdc-bad
+ci: model check-floorplan-bad check-bad check-sdc-bad bench-version-bad
 	@$(MAKE) --no-print-directory -j 4 ci-signoff-engine ci-signoff-lane ci-early ci-eco
 # ---------------------------------------------------------------- project checks
 

@@ -17,6 +17,7 @@
     "rtl/lane/pwt_lane_input.sv",
     "rtl/lane/pwt_lane_output.sv",
     "rtl/lane/pwt_lane_regs.sv",
+    "rtl/lane/pwt_lane_revision.sv",
     "rtl/lane/pwt_lane_scatter.sv",
     "rtl/lane/pwt_lane_sequencer.sv",
     "rtl/lane/pwt_lane_translate.sv",
@@ -44,6 +45,7 @@
       "rtl/engine/pwt_config_spine.sv",
       "rtl/engine/pwt_engine.sv",
       "rtl/engine/pwt_engine_reset.sv",
+      "rtl/engine/pwt_engine_revision.sv",
       "rtl/engine/pwt_merge.sv",
       "rtl/engine/pwt_merge_column.sv",
       "rtl/engine/pwt_merge_output.sv",

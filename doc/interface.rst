@@ -200,7 +200,8 @@ Addresses are word addresses (``cfg_addr``). Reserved bits read as zero.
 ======= ============ ====== =============================================================
 address name         access content
 ======= ============ ====== =============================================================
-0x00    LANE_INFO    RO     [2:0] lane_id, [5:4] TRANSLATORS, [15:8] version (1)
+0x00    LANE_INFO    RO     [2:0] lane_id, [5:4] TRANSLATORS, [15:8] version
+                            (see *Versions*)
 0x01    CONTROL      RW     [0] run
 0x02    SHIFT        RW     [4:0] m2e_shift, [12:8] e2l_shift, [20:16] operand_shift,
                             [28:24] xlat_shift
@@ -223,12 +224,13 @@ address name         access content
 ======= ============ ====== =============================================================
 
 All registers reset to zero. A write to a read-only register is ignored and
-answered OK. An unused address gives ERROR. A TABLE_LO read or TABLE_HI
-write with a table select of 6 or 7 gives ERROR without setting STATUS bit
-4. A TABLE_LO read, a TABLE_HI write or a SHIFT write while the lane runs or
-is busy gives ERROR and sets STATUS bit 4. An access that gives ERROR changes
-nothing else, not even the table address. TABLE_LO writes and TABLE_HI
-reads are always allowed.
+answered OK. An unused address gives ERROR. A TABLE_LO read, a TABLE_HI
+write or a SHIFT write while the lane runs or is busy gives ERROR and sets
+STATUS bit 4. A TABLE_LO read or TABLE_HI write with a table select of 6 or
+7 gives ERROR as well. From revision eco3 on it also sets STATUS bit 4, and
+in the earlier revisions it leaves the bit as it is. An access that gives
+ERROR changes nothing else, not even the table address. TABLE_LO writes and
+TABLE_HI reads are always allowed.
 
 While CONTROL.run is 0 the lane starts no new pass or pair of entries, so a
 SOURCE's translation can pause between pairs. Work that has started
@@ -243,7 +245,8 @@ Engine registers
 ======= =============== ====== ===========================================================
 address name            access content
 ======= =============== ====== ===========================================================
-0x00    ENGINE_INFO     RO     [7:0] version (1), [11:8] lanes (6), [13:12] TRANSLATORS
+0x00    ENGINE_INFO     RO     [7:0] version (see *Versions*), [11:8] lanes (6),
+                               [13:12] TRANSLATORS
 0x01    ENGINE_STATUS   W1C    [0] tag mismatch seen, [1] saturation in the merge itself
                                seen
 0x02    LINK            RO     [4:0] output credits, [8] le_tx_up, [9] le_rx_up
@@ -254,6 +257,27 @@ A write to a read-only engine register is ignored and answered OK. Other
 addresses give ERROR. LINK[4:0] is the credit count after the beats that the
 merge has already taken, so it trails ``le_credit`` by a few cycles and reads
 16 on an idle link.
+
+Versions
+--------
+
+Every functional revision reads its own version at each level that it
+changes, and keeps the version of a level that it leaves alone.
+
+======== ======================================== =============== ================
+revision change                                   LANE_INFO[15:8] ENGINE_INFO[7:0]
+======== ======================================== =============== ================
+base                                              1               1
+eco1     narrowing rounds to nearest (lane)       2               1
+eco2     merge keeps one output credit (engine)   2               2
+eco3     STATUS bit 4 for table selects 6 and 7   3               3
+         (lane), versions of both levels
+======== ======================================== =============== ================
+
+Each version bit is driven by one of a pair of tie cells, one high and one
+low, next to the register read logic. A metal-only revision changes a bit by
+moving its net to the other cell of the pair, so the versions can change
+without new base layers.
 
 Where requests meet
 -------------------

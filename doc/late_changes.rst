@@ -1,7 +1,7 @@
 Late changes
 ============
 
-The two functional changes of *Late changes* in the specification are made on
+The functional changes of *Late changes* in the specification are made on
 the routed databases of the frozen base revision. The base RTL, scripts and
 databases stay as they are, so ``make`` still rebuilds the base, and each
 change is a patch under ``eco/`` that the build applies to a copy.
@@ -13,12 +13,17 @@ eco1     pwt_lane   narrowing rounds to nearest, ties away from      ``eco/eco1_
                     zero, then saturates
 eco2     pwt_engine the merge stops while fewer than two output      ``eco/eco2_credit_reserve.patch``
                     credits remain; lanes as in eco1
+eco3     both       STATUS bit 4 also for table selects 6 and 7,     ``eco/eco3_table_refusal.patch``
+                    version 3 at both levels; metal only
 ======== ========== ================================================ ==================================
 
 Revision eco1 changes only the lane. The engine of eco1 is the frozen engine
 database around the changed lanes, so its GDS is merged again and its timing
 views and constraints are written again with the eco1 lanes inside. Revision
-eco2 adds the engine's change to eco1.
+eco2 adds the engine's change to eco1, and eco3 adds the lane's refusal flag
+and the version of both levels to eco2. Each patch sets the versions of the
+levels that it changes (*Versions* in the interface document), so LANE_INFO
+and ENGINE_INFO tell the revisions apart.
 
 How a revision is built
 -----------------------
@@ -50,12 +55,13 @@ How a revision is built
 
 Each revision has its own sign-off configuration
 (``signoff/pwt_lane_eco1.toml``, ``signoff/pwt_engine_eco1.toml``,
-``signoff/pwt_engine_eco2.toml``) with the base limits, a ``[frozen]`` table
+``signoff/pwt_engine_eco2.toml``, and for eco3 ``signoff/pwt_lane_eco3.toml``
+and ``signoff/pwt_engine_eco3.toml``) with the base limits, a ``[frozen]`` table
 against the base database and a goal of at most 1% of the level's cells
 moved. The engine of eco1 is the exception. Its layout is the base engine's
 own, which sign-off will not compare with itself, so it has no frozen table.
 Each engine configuration names its own power workload, because the
-revisions' bench runs carry their cases folder in their names. ``make
+revisions' bench runs carry their cases folder and versions in their names. ``make
 signoff-eco`` runs them one level at a time, and then the project's own
 checks on each revision (``make checks-eco1``, ``make checks-eco2``).
 
@@ -79,9 +85,97 @@ the lane.
 The bench
 ---------
 
-The cases of both revisions come from the model with rounding
+The cases of every revision come from the model with rounding
 (``model/gen_cases.py --rounding``), and the patched bench reads them from the
-folder that ``+cases`` names. Revision eco2 also runs every test with
-``+credit_reserve=1``, under which the bench fails if the receiver ever holds
-more than 15 beats. The patch of eco2 adds an assertion that the merge never
-takes a beat with one credit left.
+folder that ``+cases`` names. Every run of a revision also names the versions
+that the revision must read (``+lane_version=2`` in eco1, for example), and
+the bench checks LANE_INFO of all six lanes and ENGINE_INFO against them.
+Revisions eco2 and eco3 also run every test with ``+credit_reserve=1``, under
+which the bench fails if the receiver ever holds more than 15 beats. The
+patch of eco2 adds an assertion that the merge never takes a beat with one
+credit left.
+
+Late change 3
+-------------
+
+In revision eco3 a TABLE_LO read or TABLE_HI write with a table select of 6
+or 7 sets STATUS bit 4, the flag that a refused access already sets. The
+access still gives ERROR and changes nothing else, and both levels read
+version 3. The patch ``eco/eco3_table_refusal.patch`` applies to the sources
+of eco2, after the patches of eco1 and eco2. Its RTL change is one term at
+the flag's set input in ``pwt_lane_regs``::
+
+  status_set[4] = access && (refused || bad_table)
+
+``bad_table`` is the decode that already turns such an access into ERROR, so
+the new logic is an OR and an AND at most, beside the flag's flop. The
+package gives ``LANE_VERSION`` and ``ENGINE_VERSION`` the value 3, which the
+tie-cell wrappers take as their parameter.
+
+The change is to be made in the metal and via layers only. The term comes
+from spare gates of the routed lane, and the version bits move to the other
+cell of their tie pairs at both levels. The layout side documents the spare
+cells, the gates taken and the nets moved. At source level, ``make
+eco3-source`` builds the revision's sources, cases and design descriptions,
+and its sign-off configurations (``signoff/pwt_lane_eco3.toml`` and
+``signoff/pwt_engine_eco3.toml``) run the design and bench checks.
+
+The patch also changes the model, which sets the flag for these accesses and
+gives the new versions, and the case generator. Its ``regs`` case now makes
+both accesses with both selects in every lane. After each access it reads
+STATUS, clears bit 4 by writing 1 to it and reads again, checks that a clear
+of bits 3:0 leaves bit 4 set, and reads TABLE_ADDR to show that the word
+address has not moved. A TABLE_HI write to every lane at once follows. Then,
+with lanes 1 to 5 left at select 7, lane 0 makes a legal table read and
+write and lane 1 reads and writes unknown addresses, and every lane's STATUS
+must still read bit 4 clear.
+
+``make eco3-bench-on-eco2`` runs the ``workload`` and ``regs`` runs of
+eco3's bench on the RTL of eco2 in the four-state simulator. It passes only
+if both fail, with messages that name the engine's version and, for every
+lane, its version and a STATUS read without bit 4.
+
+============ ======== ==============================================================
+run          failures reason
+============ ======== ==============================================================
+``workload`` 7        the versions of the engine and the six lanes, first
+                      ``ENGINE_INFO 00001602, status 0, expected version 3``
+``regs``     57       15 on the versions, then 42 STATUS reads without bit 4, 7 in
+                      each lane, such as ``read 00000003 got 00000200, expected
+                      00000210``
+============ ======== ==============================================================
+
+The bench stops a run after 25 failures, so the target raises the limit
+(``+max_failures``) to let every lane show.
+
+On the RTL of eco3 the same bench passes, both in the sign-off's bench check
+(``signoff run signoff/pwt_engine_eco3.toml --only lock,design,bench``) and
+in the four-state simulator.
+
+``make eco3-mutants`` applies each patch of ``tests/eco3_mutants`` to a copy
+of eco3's RTL and runs the bench, ``regs`` and ``workload`` first, until a
+run fails. It passes only if the unchanged RTL passes every run and every
+mutant fails one.
+
+=========================== ============================================ =================
+mutant                      change                                       caught by
+=========================== ============================================ =================
+``term_dropped``            the new term left out                        ``regs``, lane 0
+``select_6_only``           only select 6 sets the flag                  ``regs``, lane 0
+``bit_3``                   the term sets bit 3 instead of bit 4         ``regs``, lane 0
+``not_gated_by_access``     the term not gated by the access             ``regs``, lane 1
+``table_lo_read_only``      only the TABLE_LO read sets the flag         ``regs``, lane 0
+``table_hi_write_only``     only the TABLE_HI write sets the flag        ``regs``, lane 0
+``every_error``             every ERROR sets the flag, unknown           ``regs``, lane 1
+                            addresses too
+``lane_version_bit_2``      lane version 7, bit 2 wrong                  ``regs``, LANE_INFO
+``engine_version_bit_1``    engine version 1, bit 1 wrong                ``regs``, ENGINE_INFO
+=========================== ============================================ =================
+
+All nine are caught. Without the last group of requests of ``regs`` (lanes
+left at select 7 while others are accessed) ``not_gated_by_access`` and
+``every_error`` survive every run. The register bus carries every access's
+address to all six lanes, so an ungated term sets the flag in a lane that
+was never accessed, and nothing else in the cases looks for that. Elsewhere
+in the cases, a lane's STATUS is read after an unknown address only once a
+refusal has set the bit anyway.

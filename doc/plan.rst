@@ -446,7 +446,7 @@ The output link restarts as described for ``le_tx_up`` and ``le_rx_up`` in
 Late changes
 ------------
 
-Two functional changes follow the base revision on its routed databases.
+Three functional changes follow the base revision on its routed databases.
 
 1. Lane: narrow(x, s) rounds to nearest with ties away from zero before
    saturating: for s > 0 it is sat16(floor((x + 2^(s-1)) / 2^s)) for x >= 0
@@ -456,10 +456,15 @@ Two functional changes follow the base revision on its routed databases.
 2. Engine: the merge tree stops taking beats when fewer than two output
    credits remain, instead of none. The receiver then always keeps one free
    entry.
+3. Lane: a TABLE_LO read or TABLE_HI write with a table select of 6 or 7
+   still gives ERROR and now also sets STATUS bit 4. The versions of both
+   levels read 3. This change is made in the metal and via layers only.
 
-The narrowing stage is its own module with a registered output, and the
-credit check is one comparison beside the credit counter, so both changes
-stay local.
+The narrowing stage is its own module with a registered output, the credit
+check is one comparison beside the credit counter, and the refusal flag takes
+one more term at its set input, so every change stays local. Each change
+also sets the version of the levels that it changes (*Versions* in
+*Interfaces*).
 
 RTL freeze
 ----------
@@ -471,6 +476,21 @@ levels' layouts, sign-off runs and the project's own checks from
 needs a reason from a report, a review or a failing test, and comes as a late
 change: a patch under ``eco/`` that the build applies to a copy, so that the
 frozen RTL still rebuilds its databases.
+
+The RTL changed once after the freeze, for release 1.1, to give each level
+a version that a metal-only revision can change. Synthesis folds a constant
+version into the register read logic, and a folded constant can only be
+changed in the base layers. ``LANE_INFO[15:8]`` and ``ENGINE_INFO[7:0]`` now
+come from a wrapper at each level, ``pwt_lane_revision`` in the lane's
+register block and ``pwt_engine_revision`` in the core half of the ring node
+(both instances ``u_revision``). It drives each bit from one of a pair of
+tie cells, one high and one low, so a revision moves a bit by moving its net
+to the other cell of the pair. Both cells of every pair carry
+``dont_touch``, so synthesis keeps the spare cell as well as the loaded one
+and the read logic takes the bit as a signal. The package's ``VERSION`` is
+split into ``LANE_VERSION`` and ``ENGINE_VERSION``, both 1 in the base. The
+base revision's function is unchanged, but its layouts must be built again
+from this RTL, and the patches of the late changes apply to it.
 
 One point was weighed and left as it is. With one translator a lane never
 reaches the accumulator bank's same-address forward path or the sequencer's

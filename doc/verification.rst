@@ -154,6 +154,15 @@ Each phase ends with register reads that the model predicts: STATUS and COUNT
 of every lane, ENGINE_STATUS, RESULT_COUNT and LINK (16 credits on an idle
 link), and the W1C clears.
 
+The ``workload``, ``regs`` and ``ring`` runs also read LANE_INFO of all six
+lanes and ENGINE_INFO and compare the versions with ``+lane_version`` and
+``+engine_version`` (finding R17). Every configuration runs ``workload``, and
+each revision passes its own versions (*Versions* in *Interfaces*), so every
+revision's bench reads its own version in every lane and in the engine. ``make
+bench-version-bad`` runs ``workload`` on the base RTL expecting version 2 at
+both levels, and passes only if the run fails on the engine and on each of
+the six lanes.
+
 ========================== ==================================================
 plusarg                    meaning
 ========================== ==================================================
@@ -164,7 +173,10 @@ plusarg                    meaning
 ``+ring_ns=T``             ``ring_clk`` period
 ``+watchdog_us=N``         simulated time limit (2000 by default)
 ``+credit_reserve=1``      late change 2: the receiver must keep one entry free
+``+lane_version=N``        version that LANE_INFO must read (1 by default)
+``+engine_version=N``      version that ENGINE_INFO must read (1 by default)
 ``+reset_grace=N``         edges of a core reset before the outputs must be low
+``+max_failures=N``        failures after which a run stops (25 by default)
 ``+verbose``               reset edges and repeated ring requests
 ========================== ==================================================
 
@@ -181,11 +193,12 @@ and 28 s at the lane level.
 run                             checks                                          covers
 =============================== =============================================== ==================
 ``+test=workload``              32 entries in every direction, one CLOSE per    R2 (16 entries),
-                                SOURCE, the closed slot reused with 16 entries  throughput, power
-                                in the next SOURCE; interval over results 6 to
+                                SOURCE, the closed slot reused with 16 entries  throughput, power,
+                                in the next SOURCE; interval over results 6 to  R17 (versions)
                                 17 at most 1,024 cycles (2,048 with one
                                 translator); prints ``box_interval_cycles``,
-                                ``translators`` and the window in ns
+                                ``translators`` and the window in ns; the
+                                versions of every lane and the engine
 ``+test=random +seed=1`` to     random SOURCEs (counts 0 to 63), CLOSEs, type 0 R4, framing,
 ``3``                           and 3 messages, stray beats and cut SOURCEs;    product shift 0
                                 random gaps and back-pressure on ``le_credit``;
@@ -233,8 +246,11 @@ run                             checks                                          
 
 The runs are built with the file list ``rtl/pwt_lane_pkg.sv``,
 ``rtl/common/*.sv``, ``rtl/macros/*.v``, ``rtl/lane/*.sv``,
-``rtl/engine/*.sv`` and ``tb/pwt_engine_tb.sv``, and run from the repository
-root::
+``rtl/engine/*.sv`` and ``tb/pwt_engine_tb.sv``, with models of the three
+kit cells that the RTL instantiates, the clock gate and the two tie cells of
+the version bits (``tests/engine/*_ASAP7_75t_L.sv``), and run from the
+repository root. The sign-off's bench check writes its own models of these
+cells from the kit's Liberty files and needs none of ours::
 
     python3 model/gen_cases.py
     verilator --binary --timing --top-module pwt_engine_tb FILES
@@ -389,21 +405,45 @@ all the lane level misses.
 Late changes
 ------------
 
-Each late-change revision runs the same ten tests on its patched RTL
-(``doc/late_changes.rst``). The model writes the revision's cases with
+Each late-change revision runs the same eleven runs on its patched RTL (see
+the late changes document). The model writes the revision's cases with
 rounding, and the patched testbench reads them from the folder that
-``+cases`` names. Revision eco2 also runs every test with
-``+credit_reserve=1``, so the receiver fails a run if it ever holds more than
-15 beats, and its patch adds an RTL assertion that the merge takes no beat
-with one credit left.
+``+cases`` names. Every revision passes its versions, and revisions eco2 and
+eco3 also run every test with ``+credit_reserve=1``, so the receiver fails a
+run if it ever holds more than 15 beats. The patch of eco2 adds an RTL
+assertion that the merge takes no beat with one credit left.
 
-Both were seen to fail on the base RTL. With the rounding cases, the base lane
-failed every test that narrows (workload, the three random seeds, directed,
-reset_core, reset_link and regs). With one credit kept free, the base engine
+The first two changes were seen to fail on the base RTL. With the rounding
+cases, the base lane failed every test that narrows (workload, the three
+random seeds, directed, reset_core, reset_link and regs). With one credit kept free, the base engine
 failed only the ``regs`` run of the first ten (16 beats in the receiver).
 The ``credit`` run was added because of that, and the base engine fails it
-in the same way (see *Output link at its last credits* above). Continuous
-integration runs both revisions' benches (``make ci-eco``).
+in the same way (see *Output link at its last credits* above).
+
+The patch of eco3 makes the model set STATUS bit 4 for a table select of 6
+or 7, and its ``regs`` case makes a TABLE_LO read and a TABLE_HI write with
+both selects in every lane, reads STATUS after each, clears bit 4 and reads
+it again, and reads TABLE_ADDR. Lanes left at select 7 must keep bit 4 clear
+while another lane is accessed. The late changes document gives the runs in
+full, in section *Late change 3*. The bench of eco3 was seen to fail on the
+RTL of eco2 (``make eco3-bench-on-eco2``). There ``workload`` fails on the
+versions of the engine and all six lanes, and ``regs`` on the versions and
+on 42 STATUS reads, 7 in each lane. The same bench passes on the RTL of
+eco3.
+
+``make eco3-mutants`` runs eco3's bench on nine mutants of the change, each a
+patch in ``tests/eco3_mutants``, and passes only if the bench passes on the
+unchanged RTL and fails on every mutant. All nine fail ``regs``, which runs
+first: the seven mutants of the term at a STATUS read, the two version
+mutants at the first ENGINE_INFO or LANE_INFO read. Without the last group of
+requests in ``regs``, which reads STATUS in lanes that were not accessed, the
+term not gated by the access and the flag set by every ERROR survive every
+run.
+
+These targets and ``make bench-version-bad`` run in the four-state simulator
+through ``tests/bench_runs.py``, about a second a run. Continuous integration
+runs every revision's bench in the sign-off's bench check, then
+``eco3-bench-on-eco2`` and ``eco3-mutants`` (``make ci-eco``).
 
 The sign-off of the eco1 lane (``signoff-lane-eco1-01``) left one mutant in
 the new logic: ``at_top`` held at 0, so a value that shifts to exactly
@@ -460,8 +500,9 @@ that it allows and the model documents the one it takes.
 * A request that arrives within four ``ring_clk`` cycles after a ring reset
   ends may be lost whole. A request served when a core reset comes gets one
   reply, NOT_SERVED or its normal status.
-* STATUS bit 4 after a table select of 6 or 7, and whether such an access
-  moves the word address, are not checked.
+* Up to revision eco2, STATUS bit 4 after a table select of 6 or 7, and
+  whether such an access moves the word address, are not checked. The cases
+  of eco3 check both.
 * The outputs must be low from the third ``clk`` edge of a core reset, which
   allows one register between the reset synchronizer and the output flops.
 * ``le_data`` holds the last beat sent, but no beat has been sent after a

@@ -1,3 +1,14 @@
+--- a/model/pwt_model.py
++++ b/model/pwt_model.py
+@@ -18,7 +18,7 @@
+ MAX_ENTRIES = 32
+ 
+ # revision IDs in LANE_INFO and ENGINE_INFO
+-LANE_VERSION = 1
++LANE_VERSION = 2
+ ENGINE_VERSION = 1
+ 
+ # lane STATUS bits
 --- a/rtl/common/pwt_narrow.sv
 +++ b/rtl/common/pwt_narrow.sv
 @@ -1,4 +1,8 @@
@@ -101,18 +112,29 @@
 +  end
 +
 +endmodule
+--- a/rtl/pwt_lane_pkg.sv
++++ b/rtl/pwt_lane_pkg.sv
+@@ -47,7 +47,7 @@
+   localparam logic [7:0] REG_COUNT = 8'h07;
+ 
+   // versions in LANE_INFO and ENGINE_INFO, from the revision-ID tie cells
+-  localparam logic [7:0] LANE_VERSION = 8'h01;
++  localparam logic [7:0] LANE_VERSION = 8'h02;
+   localparam logic [7:0] ENGINE_VERSION = 8'h01;
+ 
+ endpackage
 --- a/tb/pwt_engine_tb.sv
 +++ b/tb/pwt_engine_tb.sv
-@@ -196,6 +196,8 @@
+@@ -197,6 +197,8 @@
    int core_high_clk;
    int reset_grace = 3;
    int credit_reserve = 0;
 +  // cases of the late changes come from their own folder
 +  string cases_folder = "tests/cases";
-   bit verbose = 1'b0;
-   int core_low_ring;
-   int ring_low_ring;
-@@ -1013,7 +1015,7 @@
+   // the revision's versions in LANE_INFO and ENGINE_INFO
+   int lane_version = 1;
+   int engine_version = 1;
+@@ -1121,7 +1123,7 @@
      bit after_reset;
      bit reset_ended;
      int event_kind;
@@ -121,11 +143,11 @@
      phase_mem[0] = 32'h0;
      $readmemh({folder, "/phases.memh"}, phase_mem);
      phases = int'(phase_mem[0]);
-@@ -1241,6 +1243,7 @@
+@@ -1373,6 +1375,7 @@
      void'($value$plusargs("reset_grace=%d", reset_grace));
      verbose = $test$plusargs("verbose");
      void'($value$plusargs("credit_reserve=%d", credit_reserve));
 +    void'($value$plusargs("cases=%s", cases_folder));
-     wait (clocks_ready);
-     rng_state = 64'h9E3779B97F4A7C15 ^ longint'(seed) * 64'h2545F4914F6CDD1D;
-     fail_count = 0;
+     void'($value$plusargs("lane_version=%d", lane_version));
+     void'($value$plusargs("engine_version=%d", engine_version));
+     void'($value$plusargs("max_failures=%d", max_failures));

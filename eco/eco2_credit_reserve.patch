@@ -1,3 +1,14 @@
+--- a/model/pwt_model.py
++++ b/model/pwt_model.py
+@@ -19,7 +19,7 @@
+ 
+ # revision IDs in LANE_INFO and ENGINE_INFO
+ LANE_VERSION = 2
+-ENGINE_VERSION = 1
++ENGINE_VERSION = 2
+ 
+ # lane STATUS bits
+ ST_PRODUCT = 1 << 0
 --- a/rtl/engine/pwt_output_credit.sv
 +++ b/rtl/engine/pwt_output_credit.sv
 @@ -68,9 +68,10 @@
@@ -21,3 +32,13 @@
      end
    end
  
+--- a/rtl/pwt_lane_pkg.sv
++++ b/rtl/pwt_lane_pkg.sv
+@@ -48,6 +48,6 @@
+ 
+   // versions in LANE_INFO and ENGINE_INFO, from the revision-ID tie cells
+   localparam logic [7:0] LANE_VERSION = 8'h02;
+-  localparam logic [7:0] ENGINE_VERSION = 8'h01;
++  localparam logic [7:0] ENGINE_VERSION = 8'h02;
+ 
+ endpackage

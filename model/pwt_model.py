@@ -16,7 +16,10 @@ TERMS = 64
 COEFFS = 8
 SLOTS = 8
 MAX_ENTRIES = 32
-VERSION = 1
+
+# revision IDs in LANE_INFO and ENGINE_INFO
+LANE_VERSION = 1
+ENGINE_VERSION = 1
 
 # lane STATUS bits
 ST_PRODUCT = 1 << 0
@@ -290,7 +293,7 @@ class Lane:
 
     # registers
     def info(self):
-        return self.lane_id | self.translators << 4 | VERSION << 8
+        return self.lane_id | self.translators << 4 | LANE_VERSION << 8
 
     def refused(self):
         return self.run or self.busy
@@ -459,7 +462,7 @@ class Engine:
 
     def engine_register(self, write, addr, data):
         if addr == 0x00:
-            return (OK, 0) if write else (OK, VERSION | LANES << 8 | self.translators << 12)
+            return (OK, 0) if write else (OK, ENGINE_VERSION | LANES << 8 | self.translators << 12)
         if addr == 0x01:
             if write:
                 if data & 1:

@@ -189,8 +189,8 @@ class Registers(unittest.TestCase):
         self.assertEqual(engine.ring(*pm.request(6, 0x02, 1, 1))[0], pm.ERROR)
         self.assertEqual(engine.ring(*pm.request(2, 0x08, 0)), (pm.ERROR, 0))
         self.assertEqual(engine.ring(*pm.request(9, 0x00, 0)), (pm.ERROR, 0))
-        self.assertEqual(engine.ring(*pm.request(7, 0x00, 0)), (pm.OK, 0x2601))
-        self.assertEqual(engine.ring(*pm.request(3, 0x00, 0)), (pm.OK, 0x123))
+        self.assertEqual(engine.ring(*pm.request(7, 0x00, 0)), (pm.OK, 0x2600 | pm.ENGINE_VERSION))
+        self.assertEqual(engine.ring(*pm.request(3, 0x00, 0)), (pm.OK, 0x23 | pm.LANE_VERSION << 8))
 
     def test_table_read_back(self):
         engine = pm.Engine()

@@ -46,6 +46,8 @@ package pwt_lane_pkg;
   localparam logic [7:0] REG_TABLE_HI = 8'h06;
   localparam logic [7:0] REG_COUNT = 8'h07;
 
-  localparam logic [7:0] VERSION = 8'h01;
+  // versions in LANE_INFO and ENGINE_INFO, from the revision-ID tie cells
+  localparam logic [7:0] LANE_VERSION = 8'h01;
+  localparam logic [7:0] ENGINE_VERSION = 8'h01;
 
 endpackage

@@ -7,9 +7,9 @@ synth = "build/pwt_engine/synth.v"
 def = "build/pwt_engine/final.def"
 gds = "build/eco/eco1/pwt_engine/final.gds"
 
-# The workload run reads the revision's own cases, and its name says so; ring_clk at 10 ns
+# The workload run reads the revision's own cases and versions, and its name says so; ring_clk at 10 ns
 [power]
-workload = "test=workload,cases=cases +ring_ns=10"
+workload = "test=workload,cases=cases,lane_version=2 +ring_ns=10"
 
 # No frozen check here: the engine's layout is the base engine's own DEF, unchanged, which sign-off
 # refuses to compare with itself. The lanes' change is held to its frozen check in pwt_lane_eco1.

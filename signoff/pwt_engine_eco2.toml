@@ -7,9 +7,9 @@ synth = "build/eco/eco2/pwt_engine/synth.v"
 def = "build/eco/eco2/pwt_engine/final.def"
 gds = "build/eco/eco2/pwt_engine/final.gds"
 
-# The workload run reads the revision's own cases, and its name says so; ring_clk at 10 ns
+# The workload run reads the revision's own cases and versions, and its name says so; ring_clk at 10 ns
 [power]
-workload = "test=workload,cases=cases,credit_reserve=1 +ring_ns=10"
+workload = "test=workload,cases=cases,credit_reserve=1,lane_version=2,engine_version=2 +ring_ns=10"
 
 # The credit change goes into the frozen routed engine: its ports, pins, outline and clock tree stay
 [frozen]

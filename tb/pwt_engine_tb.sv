@@ -101,6 +101,7 @@ module pwt_engine_tb;
   real clk_ns;
   real ring_ns;
   int fail_count;
+  int max_failures = 25;
   longint rng_state;
 
   function automatic int unsigned random_word();
@@ -124,7 +125,7 @@ module pwt_engine_tb;
   task automatic fail(input string message);
     fail_count++;
     $display("BENCH FAIL %0.1f ns: %s", $realtime, message);
-    if (fail_count >= 25) begin
+    if (fail_count >= max_failures) begin
       $display("BENCH FAIL too many failures");
       $fatal(1);
     end
@@ -196,6 +197,9 @@ module pwt_engine_tb;
   int core_high_clk;
   int reset_grace = 3;
   int credit_reserve = 0;
+  // the revision's versions in LANE_INFO and ENGINE_INFO
+  int lane_version = 1;
+  int engine_version = 1;
   bit verbose = 1'b0;
   int core_low_ring;
   int ring_low_ring;
@@ -1185,14 +1189,17 @@ module pwt_engine_tb;
     logic [31:0] rdata;
     reg_read(7, 0, status, rdata);
     translators_read = int'(rdata[13:12]);
-    if (status != ST_OK || rdata[7:0] != 8'd1 || rdata[11:8] != 4'd6 ||
+    if (status != ST_OK || rdata[7:0] !== 8'(engine_version) || rdata[11:8] != 4'd6 ||
         translators_read != TRANSLATORS) begin
-      fail($sformatf("ENGINE_INFO %08h, status %0d", rdata, status));
+      fail($sformatf("ENGINE_INFO %08h, status %0d, expected version %0d", rdata, status,
+                     engine_version));
     end
     for (int lane = 0; lane < 6; lane++) begin
       reg_read(lane, 0, status, rdata);
-      if (status != ST_OK || rdata !== (32'(lane) | 32'(TRANSLATORS) << 4 | 32'h100)) begin
-        fail($sformatf("LANE_INFO of lane %0d is %08h, status %0d", lane, rdata, status));
+      if (status != ST_OK ||
+          rdata !== (32'(lane) | 32'(TRANSLATORS) << 4 | 32'(lane_version) << 8)) begin
+        fail($sformatf("LANE_INFO of lane %0d is %08h, status %0d, expected version %0d", lane,
+                       rdata, status, lane_version));
       end
     end
   endtask
@@ -1366,6 +1373,9 @@ module pwt_engine_tb;
     void'($value$plusargs("reset_grace=%d", reset_grace));
     verbose = $test$plusargs("verbose");
     void'($value$plusargs("credit_reserve=%d", credit_reserve));
+    void'($value$plusargs("lane_version=%d", lane_version));
+    void'($value$plusargs("engine_version=%d", engine_version));
+    void'($value$plusargs("max_failures=%d", max_failures));
     wait (clocks_ready);
     rng_state = 64'h9E3779B97F4A7C15 ^ longint'(seed) * 64'h2545F4914F6CDD1D;
     fail_count = 0;
@@ -1456,6 +1466,7 @@ module pwt_engine_tb;
     endcase
     $display("test %s, seed %0d, clk %0.3f ns, ring_clk %0.3f ns, TRANSLATORS %0d", test_name,
              seed, clk_ns, ring_ns, TRANSLATORS);
+    $display("versions: lane %0d, engine %0d", lane_version, engine_version);
 
     // both resets at their minimum length from the start state
     wait_clk(2);

@@ -76,6 +76,15 @@ module pwt_ring_core
     .out(ring_up)
   );
 
+  // revision ID
+  logic [7:0] version;
+
+  pwt_engine_revision #(
+    .VERSION(ENGINE_VERSION)
+  ) u_revision (
+    .version(version)
+  );
+
   // decode
   logic [3:0]  access_target;
   logic        target_lane;
@@ -97,7 +106,7 @@ module pwt_ring_core
   always_comb begin
     engine_address_known = 1'b1;
     case (access_address)
-      REG_ENGINE_INFO: engine_rdata = {18'd0, 2'(TRANSLATORS), 4'd6, VERSION};
+      REG_ENGINE_INFO: engine_rdata = {18'd0, 2'(TRANSLATORS), 4'd6, version};
       REG_ENGINE_STATUS: engine_rdata = {30'd0, engine_status};
       REG_LINK: engine_rdata = {22'd0, rx_up, le_tx_up, 3'd0, credit_count};
       REG_RESULT_COUNT: engine_rdata = {16'd0, result_count};

@@ -161,12 +161,21 @@ module pwt_lane_regs
     end
   end
 
+  // revision ID
+  logic [7:0] version;
+
+  pwt_lane_revision #(
+    .VERSION(LANE_VERSION)
+  ) u_revision (
+    .version(version)
+  );
+
   // read data
   logic [31:0] read_value;
 
   always_comb begin
     case (address)
-      REG_LANE_INFO: read_value = {16'd0, VERSION, 2'd0, 2'(TRANSLATORS), 1'b0, lane_number};
+      REG_LANE_INFO: read_value = {16'd0, version, 2'd0, 2'(TRANSLATORS), 1'b0, lane_number};
       REG_CONTROL: read_value = {31'd0, run};
       REG_SHIFT: read_value = {3'd0, xlat_shift, 3'd0, operand_shift, 3'd0, e2l_shift, 3'd0, m2e_shift};
       REG_STATUS: read_value = {22'd0, input_empty, busy, 3'd0, status};

@@ -5,6 +5,8 @@ rtl/common/pwt_sync.sv
 rtl/common/pwt_reset_sync.sv
 rtl/common/pwt_clock_gate.sv
 tests/engine/ICGx1_ASAP7_75t_L.sv
+tests/engine/TIEHIx1_ASAP7_75t_L.sv
+tests/engine/TIELOx1_ASAP7_75t_L.sv
 tests/engine/lane_standin.sv
 rtl/engine/pwt_engine_reset.sv
 rtl/engine/pwt_broadcast.sv
@@ -13,6 +15,7 @@ rtl/engine/pwt_merge_column.sv
 rtl/engine/pwt_merge.sv
 rtl/engine/pwt_merge_output.sv
 rtl/engine/pwt_ring_side.sv
+rtl/engine/pwt_engine_revision.sv
 rtl/engine/pwt_ring_core.sv
 rtl/engine/pwt_config_spine.sv
 rtl/engine/pwt_engine.sv

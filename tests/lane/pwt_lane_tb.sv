@@ -159,7 +159,7 @@ module pwt_lane_tb;
     repeat (10) @(posedge clk);
 
     // identity, tables, shifts
-    expect_access(0, REG_LANE_INFO, 0, 0, {16'd0, VERSION, 2'd0, 2'(TRANSLATORS), 1'b0, lane_id}, '1);
+    expect_access(0, REG_LANE_INFO, 0, 0, {16'd0, LANE_VERSION, 2'd0, 2'(TRANSLATORS), 1'b0, lane_id}, '1);
     for (int t = 0; t < 6; t++) begin
       expect_access(1, REG_TABLE_ADDR, t << 8, 0, 0, '1);
       for (int w = 0; w < 256; w++) begin

@@ -18,7 +18,8 @@ for translators in 2 1; do
   sed "s/parameter int TRANSLATORS = 2;/parameter int TRANSLATORS = $translators;/" rtl/pwt_lane_pkg.sv > "$build/pwt_lane_pkg.sv"
   verilator --binary --timing --assert -j 4 -Wno-fatal -Wno-lint -Wno-style -Mdir "$build/obj" -o sim \
     --top-module pwt_lane_tb "$build/pwt_lane_pkg.sv" $files rtl/macros/*.v \
-    tests/engine/ICGx1_ASAP7_75t_L.sv tests/lane/pwt_lane_tb.sv > "$build/build.log" 2>&1
+    tests/engine/ICGx1_ASAP7_75t_L.sv tests/engine/TIEHIx1_ASAP7_75t_L.sv tests/engine/TIELOx1_ASAP7_75t_L.sv \
+    tests/lane/pwt_lane_tb.sv > "$build/build.log" 2>&1
   for case in basic sustained mixed; do
     echo "$case, $translators translator(s)"
     "$build/obj/sim" +dir="$out/$case" | tee "$build/$case.log" | grep -E "header after|results|LANE" || true
