@@ -11,7 +11,7 @@ include flow/settings/pwt_engine.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
-.PHONY: FORCE help synth floorplan place pictures ci-flow check-floorplan check-floorplan-bad pwt_lane.congestion \
+.PHONY: FORCE help synth floorplan place pictures ci-flow check-floorplan check-floorplan-bad check-spares-bad pwt_lane.congestion \
   pwt_lane.pictures pwt_engine.congestion pwt_engine.pictures pwt_engine.power_sources \
   pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
   pwt_engine.place pwt_engine.views handoff pwt_lane.handoff pwt_engine.handoff route-pictures layouts signoff
@@ -48,10 +48,19 @@ help:
 	@echo "make eco-handoff                     the same for the late-change revisions, in build/handoff/eco1 and eco2,"
 	@echo "                                     the SPEF from their sign-off runs (make signoff-eco)"
 	@echo "make check-sdc-bad                   the standalone SDC check must find the faults of tests/cases/bad_sdc"
+	@echo "make bench-version-bad               the bench must fail when it expects other versions than the RTL's"
+	@echo "make eco3-source                     sources, cases and design descriptions of revision eco3"
+	@echo "make eco3-bench-on-eco2              the bench of eco3 must fail on the RTL of eco2"
+	@echo "make eco3-mutants                    the bench of eco3 must fail on every mutant in tests/eco3_mutants"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan
 place: pwt_lane.place pwt_engine.place
+
+# Spare islands and revision-ID pairs, placed after the first global placement
+SPARE_SETTINGS = $(SPARE_ISLAND) $(SPARE_SHARE) $(SPARE_REACH) $(REVISION_TIES)
+spare_env = SPARE_ISLAND="$(SPARE_ISLAND)" SPARE_SHARE=$(SPARE_SHARE) SPARE_REACH=$(SPARE_REACH) SPARE_CLOCK=clk \
+  REVISION_TIES=$(REVISION_TIES)
 
 # Library and layout views of one run, passed to the tools through the environment
 layout_env = CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)"
@@ -76,7 +85,7 @@ $(LANE)/synth.v: $(LANE)/synth.stamp
 
 $(LANE)/floorplan.stamp: $(LANE)/synth.v FORCE
 	@$(STAMP) $@ $< flow/lane_floorplan.py flow/layout_data.py flow/floorplan.tcl flow/read_design.tcl \
-	  flow/pdn_lane.tcl flow/scan_swap.tcl flow/macro_ties.tcl $(LANE_SDC) constraints/ocv.sdc --text "$(LANE_FLOORPLAN_SETTINGS)"
+	  flow/pdn_lane.tcl flow/scan_swap.tcl flow/macro_ties.tcl flow/sweep.tcl $(LANE_SDC) constraints/ocv.sdc --text "$(LANE_FLOORPLAN_SETTINGS)"
 $(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
 	@echo "floorplan of pwt_lane"
 	@python3 flow/lane_floorplan.py $(LANE)/synth.v --tcl $(LANE)/floorplan_plan.tcl --json $(LANE)/floorplan_plan.json
@@ -85,10 +94,12 @@ $(LANE)/floorplan.odb: $(LANE)/floorplan.stamp
 	  $(PNR) flow/floorplan.tcl > $(LANE)/floorplan.log 2>&1
 
 $(LANE)/global.stamp: $(LANE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl flow/scan_stitch.tcl $(LANE_SDC) --text "$(LANE_PLACE_SETTINGS) $(LAYOUT_DONT_USE)"
+	@$(STAMP) $@ $< $(LANE)/floorplan_plan.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/sweep.tcl $(LANE_SDC) \
+	  --text "$(LANE_PLACE_SETTINGS) $(LAYOUT_DONT_USE) $(SPARE_SETTINGS)"
 $(LANE)/global.odb: $(LANE)/global.stamp
 	@echo "global placement of pwt_lane"
 	@$(layout_env) SDC=$(LANE_SDC) FLOORPLAN_ODB=$(LANE)/floorplan.odb DONT_USE="$(LAYOUT_DONT_USE)" SCAN_CHAINS="$(LANE_SCAN_CHAINS)" \
+	  FLOORPLAN_PLAN=$(LANE)/floorplan_plan.tcl $(spare_env) \
 	  SIGNAL_LAYERS=$(LANE_SIGNAL_LAYERS) CLOCK_LAYERS=$(LANE_CLOCK_LAYERS) \
 	  PLACE_DENSITY=$(LANE_PLACE_DENSITY) RESULT_ODB=$@ RESULT_DEF=$(LANE)/global.def RESULT_NETLIST=$(LANE)/global.v \
 	  REPORTS=$(LANE) \
@@ -172,7 +183,7 @@ engine_layout_env = CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS) $(LANE_V
 
 $(ENGINE)/floorplan.stamp: $(ENGINE)/synth.v $(LANE_VIEWS)/pwt_lane.lef $(LANE_VIEWS)/pwt_lane_slow.lib FORCE
 	@$(STAMP) $@ $(ENGINE)/synth.v $(LANE_VIEWS)/pwt_lane.lef $(LANE_VIEWS)/pwt_lane_slow.lib flow/engine_floorplan.py flow/layout_data.py \
-	  flow/floorplan.tcl flow/read_design.tcl flow/pdn_engine.tcl flow/scan_swap.tcl flow/macro_ties.tcl $(ENGINE_SDC) constraints/ocv.sdc \
+	  flow/floorplan.tcl flow/read_design.tcl flow/pdn_engine.tcl flow/scan_swap.tcl flow/macro_ties.tcl flow/sweep.tcl $(ENGINE_SDC) constraints/ocv.sdc \
 	  --text "$(ENGINE_FLOORPLAN_SETTINGS)"
 $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 	@echo "floorplan of pwt_engine"
@@ -183,13 +194,14 @@ $(ENGINE)/floorplan.odb: $(ENGINE)/floorplan.stamp
 	  RESULT_DEF=$(ENGINE)/floorplan.def $(PNR) flow/floorplan.tcl > $(ENGINE)/floorplan.log 2>&1
 
 $(ENGINE)/global.stamp: $(ENGINE)/floorplan.odb FORCE
-	@$(STAMP) $@ $< flow/global_place.tcl flow/scan_stitch.tcl $(ENGINE_SDC) \
-	  --text "$(ENGINE_PLACE_SETTINGS) $(LAYOUT_DONT_USE)"
+	@$(STAMP) $@ $< $(ENGINE)/floorplan_plan.tcl flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/sweep.tcl \
+	  $(ENGINE_SDC) --text "$(ENGINE_PLACE_SETTINGS) $(LAYOUT_DONT_USE) $(SPARE_SETTINGS)"
 $(ENGINE)/global.odb: $(ENGINE)/global.stamp
 	@echo "global placement of pwt_engine"
 	@$(engine_layout_env) SDC=$(ENGINE_SDC) FLOORPLAN_ODB=$(ENGINE)/floorplan.odb DONT_USE="$(LAYOUT_DONT_USE)" \
 	  SIGNAL_LAYERS=$(ENGINE_SIGNAL_LAYERS) CLOCK_LAYERS=$(ENGINE_CLOCK_LAYERS) \
 	  SCAN_CHAINS="$(ENGINE_SCAN_CHAINS)" SYNC_PATTERN="$(ENGINE_SYNC_PATTERN)" PLACE_DENSITY=$(ENGINE_PLACE_DENSITY) \
+	  FLOORPLAN_PLAN=$(ENGINE)/floorplan_plan.tcl $(spare_env) \
 	  RESULT_ODB=$@ RESULT_DEF=$(ENGINE)/global.def RESULT_NETLIST=$(ENGINE)/global.v REPORTS=$(ENGINE) \
 	  $(PNR) flow/global_place.tcl > $(ENGINE)/global.log 2>&1
 
@@ -426,6 +438,22 @@ check-floorplan-bad:
 	@for fault in "do not face each other" "not on the south edge" "not reserved across the lane" "crosses the reserved tracks" "keep-out"; do \
 	  grep -q "$$fault" build/check_floorplan_bad.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; done
 	@echo "check_floorplan finds every fault of tests/cases/lane_floorplan_bad.def"
+
+# The floorplan check must miss no spare and no revision-ID tie, and the spare comparison of the
+# revisions no spare: both run on a copy of a placed lane with one of each taken out
+SPARES_BAD_DEF ?= $(LANE)/place.def
+SPARES_BAD := build/checks/spares_bad
+check-spares-bad: $(SPARES_BAD_DEF)
+	@mkdir -p $(SPARES_BAD)
+	@python3 tests/cases/remove_components.py $(SPARES_BAD_DEF) $(SPARES_BAD)/lane.def spare_03_nand2x1_1 '*u_revision*'
+	@! python3 scripts/check_floorplan.py --level pwt_lane --def $(SPARES_BAD)/lane.def --settings flow/settings/pwt_lane.mk \
+	  > $(SPARES_BAD)/floorplan.txt
+	@for fault in "island spare_03 holds 15 cells" "15 revision-ID ties, not 16"; do \
+	  grep -q "$$fault" $(SPARES_BAD)/floorplan.txt || { echo "check_floorplan missed: $$fault"; exit 1; }; done
+	@! python3 scripts/check_spares.py --base $(SPARES_BAD_DEF) --revision $(SPARES_BAD)/lane.def > $(SPARES_BAD)/spares.txt
+	@grep -q "FAIL spare_03_nand2x1_1 (NAND2x1_ASAP7_75t_L) is missing" $(SPARES_BAD)/spares.txt \
+	  || { echo "check_spares missed the removed spare"; exit 1; }
+	@echo "check-spares-bad: both checks find the removed spare, and the floorplan check the removed revision tie"
 
 # ---------------------------------------------------------------- bench, model and sign-off
 

@@ -38,6 +38,7 @@ ci-signoff-lane:
 
 # constraints and taps of every level, on the placed lane and the synthesized engine
 ci-early: ci-flow $(ENGINE)/synth.v
+	@$(MAKE) --no-print-directory check-spares-bad SPARES_BAD_DEF=$(LANE)/global_legal.def
 	@signoff run signoff/pwt_lane.toml --early $(LANE)/global_legal.def --out build/so-early-lane -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 

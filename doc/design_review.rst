@@ -76,3 +76,39 @@ C6    serious   Lanes lost lc credits that arrived before  The engine returns a 
                 their pipelined reset ended                credits only after that lane's first         receiver gets each result in
                                                            bc_credit after reset.                       three consecutive beats)
 ===== ========= ========================================== ============================================ ===============================
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for spare cells, revision IDs and a metal-only third revision was
+read the same way before the work on release 1.1.
+
+===== ========= ========================================== ============================================ ===============================
+id    severity  failing case                               fix                                          covered by
+===== ========= ========================================== ============================================ ===============================
+R13   serious   The netlist update of a revision stops on  ``flow/eco_scan.py`` copies every spare and  ``scripts/check_spares.py`` in
+                the spare flops, or, made to skip them,    its tie nets from the routed netlist into    ``make checks-eco1``,
+                drops every spare                          the new one and leaves the spare flops in    ``checks-eco2`` and
+                                                           their chains; spares are ``dont_touch``      ``checks-eco3``; it fails on a
+                                                           in the database, so the update keeps them.   layout with a spare removed
+                                                                                                        (``make check-spares-bad``)
+R14   serious   The floorplan's sweep of idle ties and     The sweep skips ``dont_touch`` cells, and    the floorplan check counts 16
+                buffers deletes the unloaded cell of every the floorplan marks every revision-ID tie    ID ties at each level and fails
+                revision-ID pair                           ``dont_touch`` before it; every island has   on a layout with one missing
+                                                           a tie-high and a tie-low.                    (``make check-spares-bad``)
+R15   moderate  A spare flop without clock or chain fails  The spare flop is clocked by ``clk``, its    the scan shift through all 29
+                the scan and timing checks and may be      D tied low, stitched into its strip's chain, chains and flat timing in both
+                resized or removed                         and ``dont_touch`` once the tree is built.   modes (``make checks``), the
+                                                           Islands stay out of channels and keep-outs.  floorplan check
+R16   serious   A metal-only change beside the lane's      Only the changed nets are routed, every      the eco3 run record (DEF
+                clock root moves neighbouring wires and    other net held as special wiring and         comparison, FF hold before and
+                the +2.7 ps of hold                        compared after. The 1.1 base keeps 9 ps      after); the base sign-offs
+                                                           (lane) and 12 ps (engine) of hold margin in
+                                                           the flow for at least 5 ps at sign-off.
+R17   moderate  The base, eco1 and eco2 read one version   Each patch sets the versions of the level    the ``+lane_version`` and
+                at both levels                             that it changes: lane 1, 2, 3 in the base,   ``+engine_version`` checks of
+                                                           eco1, eco3; engine 1, 2, 3 in the base,      every revision's bench, in all
+                                                           eco2, eco3.                                  six lanes and the engine
+                                                                                                        (``make bench-version-bad``
+                                                                                                        fails on a wrong one)
+===== ========= ========================================== ============================================ ===============================

@@ -231,8 +231,66 @@ memory clock pins                         194 to 222 ps, mean 206 ps
 ========================================= ================
 
 Hold is repaired at the fast corner with both corners loaded, in ``shift``
-first and then in ``func``, with a margin of 5 ps. The flow repairs the
-routed lane once more with extracted parasitics (``flow/eco.tcl``).
+first and then in ``func``. The flow repairs the routed lane once more with
+extracted parasitics (``flow/eco.tcl``). The margin is 9 ps. A metal-only
+change can add no hold buffer, so the lane must close hold with at least
+5 ps at sign-off, and in release 1.0 sign-off read 2.2 ps less than the flow
+(+2.7 ps against +4.9 ps, with a margin of 5 ps): 5 + 2.2 ps and 2 ps to
+spare. The flow's final hold slack is now +9.1 ps, with 1,975 hold buffers
+in the routed lane against 1,689 in release 1.0.
+
+Spare cells
+~~~~~~~~~~~
+
+A change after tapeout that needs only new metal takes its gates from
+islands of spare cells. An island holds 16 cells: a tie-low and a tie-high,
+two inverters, two buffers, two NAND2, two NOR2, an AND2, an AO21, an OA21, an
+AO22, an XOR2 and a scan flop. The kit has no 2:1 mux, so the AO22 and an
+inverter make one. The gates' inputs are tied (the NANDs' high, all others
+low), so no output floats. Gates and ties are ``dont_touch`` and ``FIRM``, and
+the sweeps of idle ties and buffers skip ``dont_touch`` cells. The spare flop
+is clocked by ``clk``, its D is tied low and its shift enable is ``scan_en``,
+so it is stitched into its strip's chain with the other flops and timed like
+them. It only becomes ``dont_touch`` once the clock tree stands, since the
+tree builder stops at a ``dont_touch`` flop.
+
+``flow/spares.tcl`` places the islands after the first global placement,
+before the chains are stitched. It takes the logic cells of that placement,
+with a cell left over a memory counted 2 um past the memory's nearest edge,
+and their bounding box as the logic area. The islands are to be about 1% of
+the cells, so the count is 1% of the logic cells divided by 16, and the area
+is cut into a grid of nearly square tiles of that count. The grid is made
+finer until every tile's corners are within 25 um of its middle. Each tile
+that is not over a memory or in a keep-out gets an island at its middle, in
+two abutted rows at the nearest free place. Any logic cell still more than
+25 um from an island then gets one of its own. The 25 um leave room for
+what legalization moves, so that every logic cell ends within 30 um of an
+island.
+
+================================ ============================================
+quantity                         lane
+================================ ============================================
+logic cells, first placement     26,868
+islands wanted (1% / 16)         17
+logic area                       169.0 x 110.3 um
+tiles                            6 x 3, 28.2 x 36.8 um
+islands                          18, 288 spare cells (1.0% of 31,058)
+farthest logic cell, placed      29.2 um from an island
+================================ ============================================
+
+The lane's logic area takes in the pocket between the last factor table and
+the banks, which holds logic, so one island stands there.
+
+Revision IDs
+~~~~~~~~~~~~
+
+``LANE_INFO[15:8]`` comes from ``pwt_lane_revision``, eight pairs of a
+TIEHIx1 and a TIELOx1 with each bit's net on one of them. Synthesis keeps both
+cells of every pair (``dont_touch``), the floorplan marks them ``dont_touch``
+before its sweep, and after the first global placement each pair is placed
+abutted where the placement put its loaded cell, beside the read logic of
+LANE_INFO. The loaded nets are ``dont_touch`` as well, and the netlist update
+of a revision lets them go only while it moves a bit to the other cell.
 
 Views
 ~~~~~
@@ -419,7 +477,38 @@ worst hold slack, fast                          +12.1 ps       +12.1 ps
 The lanes' registers here are their pin's arrival plus the view's insertion
 delay (192.8 ps slow, 118 ps fast). The sign-off figures and the project's own
 flat clock check of both layouts are in the run record of ``engine-10``.
-The engine's hold repair keeps 12 ps in hand, where the lane keeps 5 ps: with
-5 ps the lanes' contribution paths missed by 5.5 ps at sign-off (run
-``signoff-engine-02``), when the lanes still came 78 ps ahead of the merge
-FIFOs at the fast corner.
+The engine's hold repair keeps 12 ps in hand: with 5 ps the lanes'
+contribution paths missed by 5.5 ps at sign-off (run ``signoff-engine-02``),
+when the lanes still came 78 ps ahead of the merge FIFOs at the fast corner.
+In release 1.0 sign-off read 5.0 ps less than the flow (+7.1 ps against
++12.1 ps), so 12 ps also leave the 5 ps that a metal-only change needs, with
+2 ps to spare. The routed engine has 1,628 hold buffers (1,487 in release
+1.0).
+
+The engine's spare islands stand along the spine only. Its logic area is
+the spine, since the channels between the lanes and the edge strips beside
+them are keep-outs for islands. With the spine 31.5 um high, the 25 um reach
+sets tiles of at most 36.8 um, so the engine has 16 islands where 1% of its
+logic at the first placement would give 11.
+
+================================ ============================================
+quantity                         engine
+================================ ============================================
+logic cells, first placement     17,046 (in the spine)
+logic area                       589.4 x 31.5 um
+tiles                            16 x 1, 36.8 x 31.5 um
+islands                          16, 256 spare cells (1.1% of 22,331)
+farthest logic cell, placed      24.7 um from an island (spine)
+================================ ============================================
+
+The ring node's port registers at the north end of the right channel and the
+test pins' registers in the lower channels are up to 140 um from an island.
+A change there would need long new wires.
+
+``ENGINE_INFO[7:0]`` comes from ``pwt_engine_revision`` in the ring node's
+core half, placed as the lane's pairs are.
+
+The upper lanes end 0.016 um above the core as release 1.0 drew it: its core
+height was rounded down to whole rows. The outline stays as delivered, and
+the core's top edge now lies on the first row boundary above the lanes,
+281.88 um, 0.81 um below the die edge.

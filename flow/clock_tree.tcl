@@ -165,6 +165,16 @@ if {[llength $trunk_pins]} {
   source flow/clock_trunk.tcl
 }
 
+# Spare flops are on the tree now, and stay as they are from here on
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "clock_tree: $spare_flops spare flops set dont_touch"
+
 # Port budgets count from the built tree's mean arrival, so the constraints are read again
 set ::clock_tree_built 1
 read_sdc $::env(SDC)

@@ -18,6 +18,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from netlist import Netlist, NetlistError, function, lef_directions  # noqa: E402
 
 SCAN = re.compile(r"^SDF")
+SPARE = re.compile(r"^spare_\d+_")
+REVISION_TIE = re.compile(r"u_revision.*")
 
 
 def source(netlist, net):
@@ -45,16 +47,48 @@ def main():
     parser.add_argument("--routed", required=True, help="netlist of the routed database")
     parser.add_argument("--lefs", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--clock", default="clk", help="clock port of the spare flops")
     args = parser.parse_args()
 
     directions = lef_directions(args.lefs.split())
     new = Netlist(args.new, directions)
     routed = Netlist(args.routed, directions)
 
+    # Spares and the cells of revision-ID pairs that synthesis does not give go across unchanged: a
+    # spare keeps its island's tie nets, and a spare flop its clock, enable and place in the chain
+    copied = {}
+    for instance, cell in routed.cells.items():
+        if instance in new.cells or not (SPARE.match(instance) or (REVISION_TIE.search(instance) and
+                                                                   function(cell).startswith("TIE"))):
+            continue
+        pins = {}
+        for pin, net in routed.pins[instance].items():
+            net = routed.resolve(net)
+            direction = directions[cell].get(pin)
+            if SCAN.match(cell) and pin == "CLK":
+                pins[pin] = args.clock
+            elif SCAN.match(cell) and pin in ("SE", "SI", "QN"):
+                continue
+            elif direction == "OUTPUT" and not SPARE.match(instance):
+                if routed.loads.get(net):
+                    raise NetlistError(f"revision tie {instance} drives {net} in the routed netlist but is not in the new one")
+            elif not re.match(r"^spare_\d+_(low|high)$", net):
+                raise NetlistError(f"spare {instance} is in use ({pin} on {net}); the netlist update cannot carry it")
+            else:
+                pins[pin] = net
+        copied[instance] = (cell, pins)
+        new.cells[instance] = cell
+        new.pins[instance] = dict(pins)
+    new.index()
+
     # every scan flop's enable and input, and every scan output port's flop, in the routed netlist
     chains = {}
     for instance, cell in routed.cells.items():
         if not SCAN.match(cell):
+            continue
+        if instance in copied:
+            chains[instance] = (cell, source(routed, routed.pins[instance]["SE"]),
+                                source(routed, routed.pins[instance]["SI"]))
             continue
         if instance not in new.cells:
             raise NetlistError(f"routed scan flop {instance} is not in the new netlist")
@@ -89,8 +123,45 @@ def main():
         return name if re.match(r"^[A-Za-z_][A-Za-z0-9_]*(\[\d+\])?$", name) else "\\" + name + " "
 
     text = open(args.new).read()
+
+    # A revision tie that drives nothing leaves its pin open, as a spare's output is, so that the
+    # netlist update keeps it
+    opened = 0
+    for instance, cell in new.cells.items():
+        if not (REVISION_TIE.search(instance) and function(cell).startswith("TIE")):
+            continue
+        for pin, net in new.pins[instance].items():
+            if directions[cell].get(pin) == "OUTPUT" and not new.loads.get(new.resolve(net)):
+                pattern = re.compile(r"(\\?" + re.escape(instance) + r"\s*\(\s*\." + pin + r"\()([^)]*)(\))")
+                text, count = pattern.subn(lambda match: match.group(1) + match.group(3), text, count=1)
+                if count != 1:
+                    raise NetlistError(f"cannot open the output of {instance}")
+                opened += 1
+
+    # Copied cells go in ahead of the chains, which then reach their scan pins like any flop's
+    spare_nets = sorted({net for _, pins in copied.values() for net in pins.values() if net.startswith("spare_")})
+    lines = [f"  wire {net};" for net in spare_nets]
+    for instance, (cell, pins) in copied.items():
+        connections = ",\n".join(f"    .{pin}({escaped(net)})" for pin, net in sorted(pins.items()))
+        if SCAN.match(cell):
+            connections += f",\n    .QN({escaped(instance + '_scan')})"
+            lines.append(f"  wire {escaped(instance + '_scan')};")
+            new.pins[instance]["QN"] = instance + "_scan"
+        lines.append(f"  {cell} {escaped(instance)} (\n{connections}\n  );")
+    end = text.rindex("endmodule")
+    text = text[:end] + "\n".join(lines) + "\n" + text[end:]
+
     swapped = 0
     for instance, (cell, enable, scan_input) in chains.items():
+        if instance in copied:
+            pattern = re.compile(r"(\n\s*)" + re.escape(cell) + r"(\s+\\?" + re.escape(instance) +
+                                 r"\s*\()(.*?)(\n\s*\);)", re.S)
+            extra = f",\n    .SE({escaped(new_net(enable))}),\n    .SI({escaped(new_net(scan_input))})"
+            text, count = pattern.subn(lambda match: match.group(1) + cell + match.group(2) + match.group(3) +
+                                      extra + match.group(4), text, count=1)
+            if count != 1:
+                raise NetlistError(f"cannot find the copied {instance}")
+            continue
         old_cell = new.cells[instance]
         pattern = re.compile(r"(\n\s*)" + re.escape(old_cell) + r"(\s+\\?" + re.escape(instance) +
                              r"\s*\()(.*?)(\n\s*\);)", re.S)
@@ -123,7 +194,9 @@ def main():
     with open(args.out, "w") as out:
         out.write(f"// Generated by flow/eco_scan.py from {args.new} and the chains of {args.routed}\n")
         out.write(text)
-    print(f"eco_scan: {swapped} scan flops, {rewired} scan outputs rewired, {len(added)} inverters added")
+    spare_count = sum(1 for instance in copied if SPARE.match(instance))
+    print(f"eco_scan: {swapped} scan flops, {rewired} scan outputs rewired, {len(added)} inverters added, "
+          f"{spare_count} spares and {len(copied) - spare_count} revision ties copied, {opened} revision tie outputs left open")
     return 0
 
 

@@ -17,7 +17,36 @@ remove_fillers
 # wires, and the new ones are placed and routed globally without repairs elsewhere
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
+
+# A revision moves its version bits to the other tie of their pairs, so the bit nets are let go for
+# the update and held again after it. The ties stay dont_touch, which keeps the unloaded one of each
+# pair.
+set block [ord::get_db_block]
+proc revision_ties {block} {
+  set ties {}
+  foreach inst [$block getInsts] {
+    if {[string match TIE* [[$inst getMaster] getName]] && [string match *u_revision* [$inst getName]]} {
+      lappend ties $inst
+    }
+  }
+  return $ties
+}
+foreach inst [revision_ties $block] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+}
 eco_take_netlist $::env(ECO_NETLIST) $::env(SDC)
+foreach inst [revision_ties $block] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+      $net setDoNotTouch 1
+    }
+  }
+}
 
 global_connect
 

@@ -4,6 +4,7 @@ channels, and the pins of each edge."""
 
 import argparse
 import json
+import math
 import os
 import re
 
@@ -97,7 +98,12 @@ def main():
     core_height = snap(upper + lane_height - CORE_MARGIN, ROW, "up")
     height = round(core_height + 2 * CORE_MARGIN, 3)
     die = (0.0, 0.0, width, height)
-    core = (CORE_MARGIN, CORE_MARGIN, snap(width - CORE_MARGIN, SITE, "down"), round(height - CORE_MARGIN, 3))
+    # The outline stays as delivered in release 1.0. Its height came out one row short of the upper
+    # lanes, so the core's top edge goes to the first row boundary above them instead.
+    core_top = CORE_MARGIN + math.ceil((upper + lane_height - CORE_MARGIN) / ROW - 1e-6) * ROW
+    core = (CORE_MARGIN, CORE_MARGIN, snap(width - CORE_MARGIN, SITE, "down"), round(min(core_top, height), 3))
+    if core[3] < upper + lane_height:
+        raise SystemExit("engine_floorplan: the upper lanes end above the die")
 
     # Lanes, columns from the west; the lower row mirrored about the x axis
     lanes = []
@@ -168,6 +174,12 @@ def main():
             out.write(f"  {{{master} {name} {x:.3f} {y:.3f} {orientation}}}\n")
         out.write("}\n")
         out.write("set channels {}\nset halos {}\n")
+        out.write("set island_keepouts {\n")
+        spine_low, spine_high = lower + lane_height, upper
+        for left, right in [(0.0, columns[0])] + channels + [(columns[2] + lane_width, width)]:
+            for box in ((left, core[1], right, spine_low), (left, spine_high, right, core[3])):
+                out.write(f"  {tcl_list(f'{v:.3f}' for v in box)}\n")
+        out.write("}\n")
         out.write("set reserved_tracks {\n")
         for box in reserved:
             out.write(f"  {tcl_list(f'{v:.3f}' for v in box)}\n")

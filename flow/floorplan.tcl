@@ -110,6 +110,13 @@ if {[info exists mouths]} {
 # Power grid
 source $::env(PDN_SCRIPT)
 
+# Revision-ID ties, the unloaded one of each pair too, are kept by every sweep
+foreach inst [$block getInsts] {
+  if {[string match TIE* [[$inst getMaster] getName]] && [string match *u_revision* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # Constant memory pins
 source flow/macro_ties.tcl
 

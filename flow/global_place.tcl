@@ -8,8 +8,10 @@ set_dont_use $::env(DONT_USE)
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 set block [ord::get_db_block]
 
-# A first placement gives the flops places for the chains
+# A first placement gives the flops places for the chains, and the spare islands their logic area
 global_placement -density $::env(PLACE_DENSITY)
+source $::env(FLOORPLAN_PLAN)
+source flow/spares.tcl
 set scan_chains [lmap chain $::env(SCAN_CHAINS) {split $chain :}]
 if {[info exists ::env(SYNC_PATTERN)]} {
   set sync_pattern $::env(SYNC_PATTERN)

@@ -243,6 +243,7 @@ def main():
         for box in mouths:
             out.write(f"  {tcl_list(f'{v:.3f}' for v in box)}\n")
         out.write("}\n")
+        out.write("set island_keepouts {}\n")
         out.write("set routing_keepouts {\n")
         for layer, box in keepouts:
             out.write(f"  {{{layer} {tcl_list(f'{v:.3f}' for v in box)}}}\n")

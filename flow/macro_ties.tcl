@@ -72,42 +72,6 @@ foreach inst [$block getInsts] {
 }
 
 # Ties and buffers left without loads
-set removed 0
-for {set pass 0} {$pass < 16} {incr pass} {
-  set idle {}
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match TIE* $master] && ![string match BUF* $master]} {
-      continue
-    }
-    set used 0
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-        set net [$iterm getNet]
-        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} {
-          set used 1
-        }
-      }
-    }
-    if {!$used} {
-      lappend idle $inst
-    }
-  }
-  if {![llength $idle]} {
-    break
-  }
-  foreach inst $idle {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$iterm isOutputSignal]} {
-        $iterm disconnect
-        if {![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-          odb::dbNet_destroy $net
-        }
-      }
-    }
-    odb::dbInst_destroy $inst
-    incr removed
-  }
-}
+source flow/sweep.tcl
+set removed [sweep_idle $block]
 puts "macro_ties: $tied memory pins on $ties tie cells, $removed idle cells removed"

@@ -140,17 +140,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
     # The scan output takes the chain's end through a buffer, in place of its tie
     set output [port_net $scan_out]
     foreach iterm [$output getITerms] {
-      set driver [$iterm getInst]
       $iterm disconnect
-      set used 0
-      foreach other [$driver getITerms] {
-        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
-          set used 1
-        }
-      }
-      if {!$used && [string match TIE* [[$driver getMaster] getName]]} {
-        odb::dbInst_destroy $driver
-      }
     }
     set cell [odb::dbInst_create $block $buffer "scan_out_buffer_$part\_$clock"]
     [$cell findITerm A] connect $previous
@@ -162,3 +152,7 @@ foreach clock [lsort -unique [lmap chain $scan_chains {lindex $chain 0}]] {
   }
 }
 puts "scan_stitch: [join $report {; }]"
+
+# The ties and buffers that drove the scan outputs
+source flow/sweep.tcl
+puts "scan_stitch: [sweep_idle $block] idle ties and buffers removed"

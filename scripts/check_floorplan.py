@@ -16,6 +16,9 @@ from layout_data import M6_OFFSET, M6_PERIOD_TRACKS, M6_PITCH, M6_RESERVED_TRACK
 
 TOLERANCE = 0.01
 
+# Every logic cell should have spares within this distance
+SPARE_REACH = 30.0
+
 # Targets of the lane
 LANE = {
     "aspect": 1.5,
@@ -72,6 +75,10 @@ class Def:
         self._blockages(self._section(text, "BLOCKAGES"))
         self._special(self._section(text, "SPECIALNETS"))
         self._nets(self._section(text, "NETS"))
+        self.rows = []
+        for x, y, count, step in re.findall(r"^ROW\s+\S+\s+\S+\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                                            text, re.M):
+            self.rows.append((int(x) / self.units, int(y) / self.units, (int(x) + int(count) * int(step)) / self.units))
 
     @staticmethod
     def _section(text, name):
@@ -168,7 +175,7 @@ def overlap(a, b, margin=0.0):
 def read_settings(path):
     settings = {}
     if path and os.path.exists(path):
-        for line in open(path):
+        for line in open(path).read().replace("\\\n", " ").splitlines():
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*:?=\s*(.*)$", line)
             if match:
                 settings[match.group(1)] = match.group(2).strip()
@@ -337,6 +344,15 @@ def main():
                     failures.append("lanes of a row are not level")
             if min(footprint(c, sizes)[1] for c in upper) < max(footprint(c, sizes)[3] for c in lower):
                 failures.append("upper row overlaps lower row")
+            if layout.rows:
+                row_height = sizes["TAPCELL_ASAP7_75t_L"][1]
+                core = (min(r[0] for r in layout.rows), min(r[1] for r in layout.rows),
+                        max(r[2] for r in layout.rows), max(r[1] for r in layout.rows) + row_height)
+                for c in upper + lower:
+                    box = footprint(c, sizes)
+                    if box[0] < core[0] - 1e-6 or box[1] < core[1] - 1e-6 or box[2] > core[2] + 1e-6 or box[3] > core[3] + 1e-6:
+                        failures.append(f"a lane at {box[0]:.3f} {box[1]:.3f} reaches {max(box[3] - core[3], core[1] - box[1]):.3f} um "
+                                        "outside the core")
 
     # Routing layers
     top = targets["top_layer"]
@@ -373,6 +389,78 @@ def main():
         if layer == "M6" and any(overlap(box, r) for r in reserved):
             failures.append(f"{net} strap on M6 at y {box[1]:.3f} um crosses the reserved tracks")
             break
+
+    # Spare islands: the island's mix, about 1% of the logic cells, none in a keep-out, and every
+    # logic cell near one. At the engine the channels between the lanes are keep-outs.
+    kit = read_settings(os.path.join(os.path.dirname(args.settings or "flow/settings/x.mk"), "kit.mk"))
+    mix = sorted(kit.get("SPARE_ISLAND", "").split())
+    islands = {}
+    for name, c in cells.items():
+        match = re.match(r"^spare_(\d+)_", name)
+        if match:
+            islands.setdefault(match.group(1), []).append((name, c))
+    spare_count = sum(len(members) for members in islands.values())
+    logic = {n: c for n, c in cells.items() if c[1] is not None and not c[0].startswith(STANDARD_PREFIXES)
+             and not n.startswith("spare_") and c[0] in sizes}
+    island_keepouts = list(keepouts)
+    if args.level == "pwt_engine" and all(len(row) == 3 for row in rows):
+        spine = (max(footprint(c, sizes)[3] for c in lower), min(footprint(c, sizes)[1] for c in upper))
+        columns = sorted(footprint(c, sizes) for c in upper)
+        gaps = [(x0, columns[0][0])] + [(a[2], b[0]) for a, b in zip(columns, columns[1:])] + [(columns[-1][2], x1)]
+        for left, right in gaps:
+            island_keepouts.append(("channel below the spine", (left, y0, right, spine[0])))
+            island_keepouts.append(("channel above the spine", (left, spine[1], right, y1)))
+    if not islands:
+        failures.append("no spare islands")
+    else:
+        centres = {}
+        for island, members in sorted(islands.items()):
+            masters = sorted(c[0] for _, c in members)
+            if mix and masters != mix:
+                failures.append(f"island spare_{island} holds {len(masters)} cells, not the island mix of {len(mix)}")
+            boxes = [footprint(c, sizes) for _, c in members if c[1] is not None]
+            box = (min(b[0] for b in boxes), min(b[1] for b in boxes), max(b[2] for b in boxes), max(b[3] for b in boxes))
+            centres[island] = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
+            for keepout, area_box in island_keepouts:
+                if overlap(box, area_box):
+                    failures.append(f"island spare_{island} lies in the keep-out of {keepout}")
+                    break
+        share = spare_count / max(1, len(logic) + spare_count)
+        if not 0.007 <= share <= 0.015:
+            failures.append(f"{spare_count} spare cells are {share:.2%} of the cells, not about 1%")
+        farthest, channel_farthest, far_cells = 0.0, 0.0, 0
+        for name, c in logic.items():
+            box = footprint(c, sizes)
+            x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+            nearest = min(((x - cx) ** 2 + (y - cy) ** 2) ** 0.5 for cx, cy in centres.values())
+            if args.level == "pwt_engine" and any(overlap((x, y, x, y), b) for k, b in island_keepouts if k.startswith("channel")):
+                channel_farthest = max(channel_farthest, nearest)
+                continue
+            farthest = max(farthest, nearest)
+            if nearest > SPARE_REACH:
+                far_cells += 1
+        if far_cells:
+            failures.append(f"{far_cells} logic cells lie more than {SPARE_REACH:.0f} um from the nearest island")
+        notes.append(f"{len(islands)} spare islands, {spare_count} spare cells ({share:.2%}), every logic cell within "
+                     f"{farthest:.1f} um of one" + (f" (in the channels within {channel_farthest:.1f} um)" if channel_farthest else ""))
+
+    # Revision-ID pairs: a high and a low tie for each of the eight bits, side by side
+    ties = {n: c for n, c in cells.items() if "u_revision" in n and c[0].startswith("TIE")}
+    wanted_ties = int(kit.get("REVISION_TIES", "16"))
+    if len(ties) != wanted_ties:
+        failures.append(f"{len(ties)} revision-ID ties, not {wanted_ties}")
+    pairs = {}
+    for name, c in ties.items():
+        bit = re.search(r"\[(\d+)\\?\]", name)
+        pairs.setdefault(bit.group(1) if bit else name, []).append(c)
+    for bit, pair in sorted(pairs.items()):
+        if sorted(c[0][:5] for c in pair) != ["TIEHI", "TIELO"]:
+            failures.append(f"revision bit {bit} has no pair of a high and a low tie")
+        elif all(c[1] is not None for c in pair):
+            (a, b) = [footprint(c, sizes) for c in pair]
+            if abs(a[1] - b[1]) > 1e-6 or min(abs(a[2] - b[0]), abs(b[2] - a[0])) > 1e-6:
+                failures.append(f"the ties of revision bit {bit} are not side by side")
+    notes.append(f"{len(ties)} revision-ID ties in {len(pairs)} pairs")
 
     # Scan chains, once stitched: from each scan_in bit through SI and QN to its scan_out bit
     pin_of = {}

@@ -17,11 +17,11 @@ start = "build/pwt_engine/final.def"
 keep = ["ports", "pins", "outline", "clock_tree"]
 reason = "late change 2 changes only the credit check beside the output credit counter"
 
-# A late change may move at most 1% of the frozen engine level's 21,980 cells (engine-10, fill and
-# taps left out)
+# A late change may move at most 1% of the frozen engine level's 22,331 cells (256 spares and 16
+# revision-ID ties among them, fill and taps left out)
 [[goal]]
 figure = "cells_moved"
-max = 219
+max = 223
 
 # The lane of revision eco1, used here through its abstract
 [[macro]]

@@ -13,10 +13,11 @@ start = "build/pwt_lane/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "late change 1 changes only the narrowing logic of the conversion engine"
 
-# A late change may move at most 1% of the frozen lane's 30,598 cells
+# A late change may move at most 1% of the frozen lane's 31,058 cells (288 spares and 16 revision-ID
+# ties among them, fill and taps left out)
 [[goal]]
 figure = "cells_moved"
-max = 305
+max = 310
 
 [[mode]]
 name = "func"

@@ -33,3 +33,12 @@ TECH_LEF := $(PLATFORM)/lef/asap7_tech_1x_201209.lef
 CELL_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds
 EMPTY_CELLS := fake.*
+
+# Spare cells: one island of gates, a scan flop and a tie of each value. The kit has no 2:1 mux
+# cell, so AO22 and an inverter stand in for one.
+SPARE_ISLAND := TIELOx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L INVx2_ASAP7_75t_L INVx2_ASAP7_75t_L BUFx2_ASAP7_75t_L \
+  BUFx2_ASAP7_75t_L NAND2x1_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AND2x2_ASAP7_75t_L \
+  AO21x1_ASAP7_75t_L OA21x2_ASAP7_75t_L AO22x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+SPARE_SHARE := 0.01
+SPARE_REACH := 25
+REVISION_TIES := 16

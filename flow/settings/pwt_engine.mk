@@ -55,7 +55,9 @@ ENGINE_CLOCK_SETTINGS := $(ENGINE_CLOCK_BUFFERS) $(ENGINE_CLOCK_ROOT_BUFFER) $(E
   $(ENGINE_CLOCK_DELAY_BUFFER) $(ENGINE_CLOCK_BLOCK_OFFSET) $(ENGINE_CLOCK_BLOCK_TOLERANCE)
 
 # Hold: fast corner, every mode. The lanes' paths into the merge FIFOs met the 5 ps margin in the flow
-# and missed by 5.5 ps at sign-off (signoff-engine-02), so the engine keeps 12 ps in hand.
+# and missed by 5.5 ps at sign-off (signoff-engine-02), so the engine keeps 12 ps in hand. In release
+# 1.0 sign-off read 5.0 ps less than the flow (+7.1 against +12.1), which leaves the 5 ps that a
+# metal-only change needs, with 2 ps to spare.
 ENGINE_HOLD_MARGIN := 12
 ENGINE_HOLD_SETTINGS := $(ENGINE_HOLD_MARGIN) $(ENGINE_SETUP_MARGIN)
 

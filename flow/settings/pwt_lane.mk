@@ -34,8 +34,9 @@ LANE_SETUP_MARGIN := 10
 LANE_CLOCK_SETTINGS := $(LANE_CLOCK_BUFFERS) $(LANE_CLOCK_ROOT_BUFFER) $(LANE_CLOCK_MEMORY_BUFFER) $(LANE_CLOCK_CLUSTER_SIZE) $(LANE_CLOCK_MAX_SKEW) \
   $(LANE_SETUP_MARGIN)
 
-# Hold: fast corner, every mode
-LANE_HOLD_MARGIN := 5
+# Hold: fast corner, every mode. Sign-off read hold 2.2 ps worse than the flow in release 1.0 (+2.7
+# against +4.9 ps), and a metal-only change needs at least 5 ps at sign-off, so 5 + 2.2 and 2 ps in hand.
+LANE_HOLD_MARGIN := 9
 LANE_HOLD_SETTINGS := $(LANE_HOLD_MARGIN) $(LANE_SETUP_MARGIN)
 
 # Routing: detailed routing starts only from a global route without overflow and within 45 ps of the clock
