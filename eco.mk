@@ -4,25 +4,32 @@
 # and model/, applies the patches, writes the revision's bench cases with the model, synthesizes the
 # changed level, gives that netlist the routed level's scan chains and takes it into the frozen routed
 # database. The routed repair, the fill, the GDS and the views follow as in the base flow. Revision
-# eco1 changes the lane; eco2 adds the engine's change to it. As in the base flow, each stage runs
-# again only when its stamp, the content of its inputs, changes.
+# eco1 changes the lane; eco2 adds the engine's change to it, and eco3 the change of both levels'
+# versions and the lane's refusal flag. As in the base flow, each stage runs again only when its
+# stamp, the content of its inputs, changes.
 
-.PHONY: eco1 eco2 eco-revisions signoff-eco checks-eco1 checks-eco2
+.PHONY: eco1 eco2 eco-revisions signoff-eco checks-eco1 checks-eco2 eco3-source eco3-bench-on-eco2 eco3-mutants
 
 ECO := build/eco
 .PRECIOUS: $(ECO)/%/source.stamp $(ECO)/%/source/done $(ECO)/%/design.stamp
 ECO_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.v tb/*.sv model/*.py)
 eco1_PATCHES := eco/eco1_rounding.patch
 eco2_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch
+eco3_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch eco/eco3_table_refusal.patch
 eco1_NEW_FILES := rtl/common/pwt_narrow_round.sv
 eco2_NEW_FILES := $(eco1_NEW_FILES)
-eco1_PLUSARGS :=
-eco2_PLUSARGS := +credit_reserve=1
+eco3_NEW_FILES := $(eco1_NEW_FILES)
+eco1_PLUSARGS := +lane_version=2
+eco2_PLUSARGS := +credit_reserve=1 +lane_version=2 +engine_version=2
+eco3_PLUSARGS := +credit_reserve=1 +lane_version=3 +engine_version=3
 
 eco1: $(ECO)/eco1/pwt_lane/final.gds $(ECO)/eco1/pwt_lane/views/pwt_lane.lef $(ECO)/eco1/pwt_engine/final.gds \
   $(ECO)/eco1/pwt_lane.json $(ECO)/eco1/pwt_engine.json
 eco2: eco1 $(ECO)/eco2/pwt_engine/final.gds $(ECO)/eco2/pwt_engine.json
-eco-revisions: eco1 eco2
+eco-revisions: eco1 eco2 eco3
+
+# Revision eco3 so far: its sources, cases and design descriptions
+eco3-source: $(ECO)/eco3/pwt_lane.json $(ECO)/eco3/pwt_engine.json
 
 # Sources of a revision, with its cases
 $(ECO)/%/source.stamp: FORCE
@@ -168,16 +175,20 @@ signoff-eco: eco-revisions
 	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
 	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
-	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2
+	signoff run signoff/pwt_lane_eco3.toml --out build/signoff/pwt_lane_eco3 -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/pwt_engine_eco3.toml --out build/signoff/pwt_engine_eco3 -j $(THREADS) $(SIGNOFF_FLAGS)
+	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2 checks-eco3
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
 checks-eco1:
 	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco1 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
 	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco1 CHECK_ENGINE_LEF=$(ECO1_ENGINE_VIEWS)/pwt_engine.lef
+	@python3 scripts/check_spares.py --base $(LANE)/final.def --revision $(ECO1_LANE)/final.def
 checks-eco2:
 	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco2 CHECK_LANE_RUN=build/signoff/pwt_lane_eco1 \
 	  CHECK_ENGINE_RUN=build/signoff/pwt_engine_eco2 IR_ODB=$(ECO2_ENGINE)/final.odb IR_ENGINE_DEF=$(ECO2_ENGINE)/final.def \
 	  CHECK_ENGINE_LEF=$(ECO2_ENGINE_VIEWS)/pwt_engine.lef
+	@python3 scripts/check_spares.py --base $(ENGINE)/final.def --revision $(ECO2_ENGINE)/final.def
 
 # Views of the changed engine, as the base engine's
 ECO2_ENGINE_VIEWS := $(ECO2_ENGINE)/views
@@ -238,10 +249,13 @@ $(eval $(call engine_pins,$(ECO2_ENGINE)/final.def,$(ECO2_ENGINE_VIEWS)))
 HANDOFF_LANE_ECO1_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane_eco1
 HANDOFF_ENGINE_ECO1_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco1
 HANDOFF_ENGINE_ECO2_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco2
+HANDOFF_LANE_ECO3_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane_eco3
+HANDOFF_ENGINE_ECO3_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco3
 
 .PHONY: eco-handoff
 eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIEWS)/pwt_engine.pins \
-  $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins
+  $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins $(ECO3_ENGINE_VIEWS)/pwt_engine.lef \
+  $(ECO3_ENGINE_VIEWS)/pwt_engine.pins
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
 	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF)
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_engine --gds $(ECO1_ENGINE)/final.gds --netlist $(ENGINE)/final.v \
@@ -252,7 +266,32 @@ eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIE
 	  --note "the lane of revision eco1, unchanged in eco2"
 	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_engine --gds $(ECO2_ENGINE)/final.gds --netlist $(ECO2_ENGINE)/final.v \
 	  --layout $(ECO2_ENGINE) --views $(ECO2_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO2_SIGNOFF)
+	@$(HANDOFF_LEVEL) --revision eco3 --level pwt_lane --gds $(ECO3_LANE)/final.gds --netlist $(ECO3_LANE)/final.v \
+	  --layout $(ECO3_LANE) --views $(ECO3_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO3_SIGNOFF) \
+	  --note "the lane of revision eco1 changed in metal and via layers only"
+	@$(HANDOFF_LEVEL) --revision eco3 --level pwt_engine --gds $(ECO3_ENGINE)/final.gds --netlist $(ECO3_ENGINE)/final.v \
+	  --layout $(ECO3_ENGINE) --views $(ECO3_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO3_SIGNOFF) \
+	  --note "the engine of revision eco2 changed in metal and via layers only"
 
 # Each revision's checks read its engine's abstract
 checks-eco1: $(ECO1_ENGINE_VIEWS)/pwt_engine.lef
 checks-eco2: $(ECO2_ENGINE_VIEWS)/pwt_engine.lef
+
+# The bench of eco3 must fail on the RTL of eco2: the versions of every lane and the engine in the
+# workload run, STATUS bit 4 of every lane in regs. The failure limit is raised so that all lanes show.
+eco3_on_eco2_failures := "ENGINE_INFO 00001602, status 0, expected version 3" \
+  $(foreach lane,0 1 2 3 4 5,"LANE_INFO of lane $(lane) is 0000021$(lane), status 0, expected version 3" \
+  "read 00$(lane)00003 got 00000200, expected 00000210")
+eco3-bench-on-eco2: $(ECO)/eco2/pwt_engine.json $(ECO)/eco3/pwt_engine.json
+	@$(bench_runs) $(ECO)/eco3/pwt_engine.json --rtl $(ECO)/eco2/pwt_engine.json --runs +test=workload +test=regs \
+	  --plusargs +max_failures=500 --out $(ECO)/eco3/bench_on_eco2 --expect $(eco3_on_eco2_failures)
+	@echo "eco3-bench-on-eco2: the bench of eco3 fails on the RTL of eco2"
+
+# Each mutant of the eco3 change must fail a run of the eco3 bench; regs and workload go first
+ECO3_MUTANTS := $(sort $(wildcard tests/eco3_mutants/*.patch))
+eco3-mutants: $(ECO)/eco3/pwt_engine.json
+	@$(bench_runs) $(ECO)/eco3/pwt_engine.json --source $(ECO)/eco3/source --mutants $(ECO3_MUTANTS) \
+	  --runs +test=regs +test=workload +test= --out $(ECO)/eco3/mutants
+
+# Revision eco3, made in metal and via layers only
+include eco3.mk

@@ -47,7 +47,13 @@ How a revision is built
    front of each register is compared with the routed logic, and only what
    differs is replaced: cells that still serve keep their places and wires,
    and new cells are placed next to their pins and routed. Nothing else is
-   repaired at this step.
+   repaired at this step. Spares and the revision-ID ties are
+   ``dont_touch`` in the database, so the update keeps them, and
+   ``flow/eco_scan.py`` copies every spare with its tie nets from the routed
+   netlist into the new one and leaves the spare flops in their chains. A
+   revision therefore keeps every spare that it does not use, and ``make
+   checks-eco1`` (and the others) compare the spares and their places with
+   the base (``scripts/check_spares.py``).
 5. The routed repair (``flow/eco.tcl``), the fill and final views
    (``flow/finish.tcl``) and the GDS follow as in the base flow. The
    abstract, pin order and timing views are written again, one corner a
@@ -112,12 +118,11 @@ the new logic is an OR and an AND at most, beside the flag's flop. The
 package gives ``LANE_VERSION`` and ``ENGINE_VERSION`` the value 3, which the
 tie-cell wrappers take as their parameter.
 
-The change is to be made in the metal and via layers only. The term comes
-from spare gates of the routed lane, and the version bits move to the other
-cell of their tie pairs at both levels. The layout side documents the spare
-cells, the gates taken and the nets moved. At source level, ``make
-eco3-source`` builds the revision's sources, cases and design descriptions,
-and its sign-off configurations (``signoff/pwt_lane_eco3.toml`` and
+The change is made in the metal and via layers only. The term comes from
+spare gates of the routed lane, and the version bits move to the other cell
+of their tie pairs at both levels. At source level, ``make eco3-source``
+builds the revision's sources, cases and design descriptions, and its
+sign-off configurations (``signoff/pwt_lane_eco3.toml`` and
 ``signoff/pwt_engine_eco3.toml``) run the design and bench checks.
 
 The patch also changes the model, which sets the flag for these accesses and
@@ -179,3 +184,43 @@ address to all six lanes, so an ungated term sets the flag in a lane that
 was never accessed, and nothing else in the cases looks for that. Elsewhere
 in the cases, a lane's STATUS is read after an unknown address only once a
 refusal has set the bit anyway.
+
+How eco3 is built
+~~~~~~~~~~~~~~~~~
+
+``make eco3`` starts from the routed levels of eco2, the lane of eco1 and
+the engine of eco2. It synthesizes the patched RTL of both levels, but only
+as the reference of the equivalence check: nothing of that netlist goes into
+the layout. In the routed lane the new term is one more input on the D pin
+of ``status[4]``::
+
+  status[4].D' = status[4].D | (cfg_error.D & known)
+
+``cfg_error.D`` is already ``access && error`` under the reset, and
+``known`` (address 7 or below) takes the unknown addresses out of the errors,
+so the term is exactly ``access && (refused || bad_table)`` with the reset
+applied. ``known`` is the NOR of ``address[7:3]``, which the registers'
+inverted outputs give with two NAND2, a NOR2 and an AND2. With the AO21 that
+ORs the term in, that is five gates, all from the spare island nearest to
+the two registers. ``flow/eco3_map.py`` finds the registers, nets and island
+in the routed DEF and writes the edits; it also moves every version bit that
+changes (bit 0, from 2 to 3) from its tie cell to the other cell of the pair,
+in the lane and in the engine.
+
+``flow/metal_eco.tcl`` then works in a scratch session read from the routed
+DEF. After the edits, every net that they leave alone is turned into special
+wiring with exactly its shapes, so the router can neither move nor reroute
+it. A net that only gains pins (an address register's output, say) keeps its
+wires too: its new pins and the old pin nearest to them form a branch net,
+which is routed on its own and later joined to it. Nets that lose pins (the
+islands' tie nets, the old D net, the version bit) and the new nets are
+routed anew. Everything is routed on M2 and M3 only. If the router finds a
+pin shut in, or a branch keeps violations that it can't mend among the held
+wires, the session starts again with that anchor avoided.
+``flow/def_splice.py`` puts the changed nets' records from the scratch DEF
+into the routed DEF and adds each branch to its net, and
+``flow/metal_finish.tcl`` reads the result, checks it with the router's own
+rule check, and writes the database, netlist, parasitics and timing reports.
+``flow/def_compare.py`` must then find the components, pins and special nets
+unchanged and no net changed but the edited ones, and ``flow/gds_layers.py``
+lists the GDS layers that differ from eco2's.
