@@ -15,7 +15,8 @@ ECO3_ENGINE_VIEWS := $(ECO3_ENGINE)/views
 ECO3_VERSION := 3
 ECO3_LAYERS := M2-M3
 
-eco3: $(ECO3_LANE)/final.gds $(ECO3_LANE)/synth.v $(ECO3_LANE)/compare.txt $(ECO3_LANE)/layers.txt \
+eco3: $(ECO3_LANE)/final.gds $(ECO3_LANE)/synth.v $(ECO3_LANE)/compare.txt $(ECO3_LANE)/layers.txt $(ECO3_LANE)/changed_timing.txt \
+  $(ECO3_LANE)/diff.png \
   $(ECO3_LANE_VIEWS)/pwt_lane.lef $(ECO3_ENGINE)/final.gds $(ECO3_ENGINE)/synth.v $(ECO3_ENGINE)/compare.txt \
   $(ECO3_ENGINE)/layers.txt $(ECO)/eco3/pwt_lane.json $(ECO)/eco3/pwt_engine.json
 
@@ -91,6 +92,12 @@ $(2)/final.gds: $(2)/gds.stamp
 	@$$(GDS_MERGE) -rd def=$(2)/final.def -rd gds=$$@ -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(5)" \
 	  -rd libraries="$(8)" -rd empty="$$(EMPTY_CELLS)" > $(2)/gds.log 2>&1
 
+# Timing of the paths through the cells that the change connects, at FF and SS, before sign-off
+$(2)/changed_timing.txt: $(2)/final.def flow/changed_timing.tcl
+	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" FINAL_ODB=$(2)/final.odb \
+	  FINAL_SPEF=$(2)/final.spef EDITS=$(2)/edits.tcl MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" RESULT=$$@ \
+	  $$(PNR) flow/changed_timing.tcl > $(2)/changed_timing.log 2>&1
+
 # The masks that differ from the GDS it started from, layer by layer
 $(2)/layers.txt: $(2)/final.gds $(9) flow/gds_layers.py
 	@klayout -zz -r flow/gds_layers.py -rd before=$(9) -rd after=$(2)/final.gds -rd out=$$@ > $(2)/layers.log
@@ -100,6 +107,11 @@ endef
 $(eval $(call metal_level,pwt_lane,$(ECO3_LANE),$(ECO1_LANE),LANE,$(MEMORY_LEFS),$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(CELL_GDS),$(ECO1_LANE)/final.gds))
 $(eval $(call metal_level,pwt_engine,$(ECO3_ENGINE),$(ECO2_ENGINE),ENGINE,$(MEMORY_LEFS) $(ECO3_LANE_VIEWS)/pwt_lane.lef,$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_slow.lib,$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_fast.lib,$(CELL_GDS) $(ECO3_LANE)/final.gds,$(ECO2_ENGINE)/final.gds))
 $(ECO3_ENGINE)/scratch.stamp $(ECO3_ENGINE)/final.stamp: $(ECO3_LANE_VIEWS)/pwt_lane.lef
+
+# Picture of where the lane's masks changed
+$(ECO3_LANE)/diff.png: $(ECO3_LANE)/layers.txt flow/gds_diff_picture.py
+	@klayout -zz -r flow/gds_diff_picture.py -rd before=$(ECO1_LANE)/final.gds -rd after=$(ECO3_LANE)/final.gds \
+	  -rd layers="$$(awk '/ differs /{print $$1}' $(ECO3_LANE)/layers.txt | sort -u | tr '\n' ' ')" -rd png=$@
 
 # Views of the changed lane, as the base lane's
 $(ECO3_LANE_VIEWS)/views.stamp: $(ECO3_LANE)/final.def FORCE
