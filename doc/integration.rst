@@ -19,6 +19,13 @@ sign-off under the release bars (run record ``release-1.0``). The release
 gave the same figures, layouts and views, so the runs named below stand for
 it, and its hand-off is the one that these notes describe.
 
+Release 1.1 is in preparation. Its base adds spare cells and revision IDs to
+both levels (layouts ``lane-09`` and ``engine-11``, with the same outline
+and pins), and a third revision, eco3, changes metal and via layers only.
+Its sections below name the runs of ``signoff-1.1-01``. Where a figure still
+names a run of release 1.0, the 1.1 layouts have not yet been signed off
+under the release bars, and the figure is that of release 1.0.
+
 Outline and abstract
 --------------------
 
@@ -421,23 +428,24 @@ the engine passes to its pins, and the engine has four core chains on
 ============= ============ ============================ ================= ===================
 bits          clock        lane, chains                 length (flops)    scan_in to scan_out
 ============= ============ ============================ ================= ===================
-0 to 3        ``clk``      ``u_lane_xpos``, 0 to 3      1690, 1691, 1691, chain 0 as is, 1 to
-                                                        1691              3 inverted
+0 to 3        ``clk``      ``u_lane_xpos``, 0 to 3      1695, 1695, 1695, chains 0 to 2
+                                                        1696              inverted, 3 as is
 4 to 7        ``clk``      ``u_lane_xneg``, 0 to 3      the same          the same
 8 to 11       ``clk``      ``u_lane_ypos``, 0 to 3      the same          the same
 12 to 15      ``clk``      ``u_lane_yneg``, 0 to 3      the same          the same
 16 to 19      ``clk``      ``u_lane_zpos``, 0 to 3      the same          the same
 20 to 23      ``clk``      ``u_lane_zneg``, 0 to 3      the same          the same
-24 to 27      ``clk``      engine core chains           1212, 1213, 1213, 24 as is, 25 to 27
-                                                        1213              inverted
+24 to 27      ``clk``      engine core chains           1216, 1217, 1217, 24 as is, 25 to 27
+                                                        1217              inverted
 28            ``ring_clk`` engine ring chain            222               as is
 ============= ============ ============================ ================= ===================
 
 The kit's scan flops have only an inverting output, so a chain of odd length
 inverts. The lengths and inversions are those that the project's scan check
-traced in the sign-off's netlists of ``signoff-engine-07`` and
-``signoff-lane-05`` (``make check-scan``), where all 29 chains shifted. The
-longest chain sets the shift length, 1,691 cycles.
+traced in the sign-off's netlists of ``signoff-1.1-01`` (``make
+check-scan``), where all 29 chains shifted. Each chain holds the spare flops
+of its strip, which shift like any other. The longest chain sets the shift
+length, 1,696 cycles.
 
 Shift runs at 10 ns on both clocks (100 MHz), with 4,000 ps of budget on
 each side of every chain pin. ``scan_en`` and ``test_mode`` change only while
@@ -451,6 +459,48 @@ The chains reach the chip's test controller through the ``scan_in`` and
 ``scan_out`` pins on the engine's south edge, 116 chains for four engines.
 The controller must shift chain 28 of every engine with ``ring_clk`` and the
 other 28 with ``clk``.
+
+Spare cells and revision IDs
+----------------------------
+
+Both levels carry islands of spare cells for changes after tapeout that
+need new metal only. An island is 16 cells in two abutted rows: a tie-low
+and a tie-high, two INVx2, two BUFx2, two NAND2x1, two NOR2x1, an AND2x2, an
+AO21x1, an OA21x2, an AO22x1 (with an inverter, the 2:1 mux that the kit
+lacks), an XOR2x1 and a scan flop SDFHx1. The gates' inputs are tied, the
+flop is clocked by ``clk``, has its D tied low and sits in its strip's scan
+chain. No spare is in a channel or keep-out.
+
+============== ======= ============ =============================================
+level          islands spare cells  where
+============== ======= ============ =============================================
+``pwt_lane``   18      288          over the logic below the memory band and the
+                                    pocket by the banks; every logic cell within
+                                    29.2 um of an island
+engine level   16      256          along the spine; its logic within 24.7 um, the
+                                    ring and test port registers in the channels
+                                    up to 140 um away
+============== ======= ============ =============================================
+
+A metal-only change disconnects the ties from the gates that it takes and
+wires them in with M2 and M3, with every other net held as it was
+(revision eco3 in the late changes document). The spare flop already has a
+clock leaf and a place in a chain.
+
+The version fields are read from tie cells, one pair of a TIEHIx1 and a
+TIELOx1 for each bit, placed together beside the register read logic
+(``u_regs.u_revision.g_bit[N]`` in the lane, ``u_ring_core.u_revision.g_bit[N]``
+in the engine). A metal-only revision moves a bit's net to the other cell of
+its pair.
+
+======== ================= ===================
+revision LANE_INFO[15:8]   ENGINE_INFO[7:0]
+======== ================= ===================
+base     1                 1
+eco1     2                 1
+eco2     2                 2
+eco3     3                 3
+======== ================= ===================
 
 Power and static drop
 ---------------------

@@ -13,12 +13,12 @@ pwt_engine,core_area_um2,166029
 pwt_engine,die_area_um2,167918
 pwt_engine,excepted_endpoints,344
 pwt_engine,exceptions,14
-pwt_engine,hold_slack_ns,0.007109
+pwt_engine,hold_slack_ns,0.005894
 pwt_engine,max_delays_ns,10.909
 pwt_engine,period_ns,0.909
 pwt_engine,power_mw,536.242
-pwt_engine,setup_slack_ns,0.105583
-pwt_engine,synth_cells,17750
+pwt_engine,setup_slack_ns,0.081563
+pwt_engine,synth_cells,17754
 pwt_engine,timed_endpoints,22855
 pwt_engine,wire_length_um,305319
 pwt_engine_eco1,bench_box_interval_cycles,2048
@@ -30,19 +30,19 @@ pwt_engine_eco1,bench_steady_end_ns,66936
 pwt_engine_eco1,bench_steady_start_ns,46459
 pwt_engine_eco1,bench_translators,1
 pwt_engine_eco1,box_interval_times_translators,2048
-pwt_engine_eco1,cell_area_um2,3518.64
-pwt_engine_eco1,core_area_um2,166029
+pwt_engine_eco1,cell_area_um2,3597.89
+pwt_engine_eco1,core_area_um2,166189
 pwt_engine_eco1,die_area_um2,167918
 pwt_engine_eco1,excepted_endpoints,344
 pwt_engine_eco1,exceptions,14
-pwt_engine_eco1,hold_slack_ns,0.007089
+pwt_engine_eco1,hold_slack_ns,0.005894
 pwt_engine_eco1,max_delays_ns,10.909
 pwt_engine_eco1,period_ns,0.909
-pwt_engine_eco1,power_mw,536.378
-pwt_engine_eco1,setup_slack_ns,0.105583
-pwt_engine_eco1,synth_cells,17750
-pwt_engine_eco1,timed_endpoints,22855
-pwt_engine_eco1,wire_length_um,305319
+pwt_engine_eco1,power_mw,536.228
+pwt_engine_eco1,setup_slack_ns,0.081563
+pwt_engine_eco1,synth_cells,17754
+pwt_engine_eco1,timed_endpoints,22887
+pwt_engine_eco1,wire_length_um,304325
 pwt_engine_eco2,bench_box_interval_cycles,2048
 pwt_engine_eco2,bench_credit_level_0_cycles,0
 pwt_engine_eco2,bench_credit_level_1_cycles,5976
@@ -105,3 +105,23 @@ pwt_lane_eco1,setup_slack_ns,0.021175
 pwt_lane_eco1,synth_cells,27284
 pwt_lane_eco1,timed_endpoints,29128
 pwt_lane_eco1,wire_length_um,226609
+pwt_lane_eco3,bench_box_interval_cycles,2048
+pwt_lane_eco3,bench_credit_level_0_cycles,0
+pwt_lane_eco3,bench_credit_level_1_cycles,5976
+pwt_lane_eco3,bench_credit_level_2_cycles,9027
+pwt_lane_eco3,bench_credit_level_3_cycles,10713
+pwt_lane_eco3,bench_steady_end_ns,66936
+pwt_lane_eco3,bench_steady_start_ns,46459
+pwt_lane_eco3,bench_translators,1
+pwt_lane_eco3,cell_area_um2,5216.16
+pwt_lane_eco3,core_area_um2,22357
+pwt_lane_eco3,die_area_um2,23021.2
+pwt_lane_eco3,excepted_endpoints,0
+pwt_lane_eco3,exceptions,4
+pwt_lane_eco3,hold_slack_ns,0.005652
+pwt_lane_eco3,period_ns,0.909
+pwt_lane_eco3,power_mw,89.0665
+pwt_lane_eco3,setup_slack_ns,0.016699
+pwt_lane_eco3,synth_cells,27309
+pwt_lane_eco3,timed_endpoints,29164
+pwt_lane_eco3,wire_length_um,222620
