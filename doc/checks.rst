@@ -11,7 +11,16 @@ reserved tracks, and the engine's static drop with the lanes' power drawn
 along their straps, which stands in for a sign-off item. The floorplan and scan targets of the placed levels
 (utilization band, keep-outs, pin sides, macro orientation, chains, routing
 layers and the reserved tracks' obstructions) are held by
-``scripts/check_floorplan.py``, which belongs to the layout flow.
+``scripts/check_floorplan.py``, which belongs to the layout flow. It also
+counts the spare islands (each must hold the island's 16 cells), the spare
+share (0.7% to 1.5% of the cells), the distance from every logic cell to its
+nearest island (at most 30 um, the engine's channels reported apart) and
+the 16 revision-ID ties in eight side-by-side pairs of a high and a low cell.
+``scripts/check_spares.py`` compares a revision's final layout with the
+base: every spare and revision-ID tie must still be there with its cell,
+place and orientation, and the spares in use are listed. ``make
+check-spares-bad`` runs both on a copy of a placed lane without one spare
+and one tie and must see both fail for those reasons.
 
 Every script prints one ``FAIL`` line per failure and a closing summary line,
 and exits 1 on any failure. A script that cannot do its work fails as well: a

@@ -549,45 +549,61 @@ sign-off figures use 2.71% of VDD and 2.48% of VSS.
 Revisions and hand-off views
 ----------------------------
 
-Two late changes follow the frozen base revision, each made on the routed
-databases (the late changes document).
+Three late changes follow the base revision, each made on the routed
+databases (the late changes document). Release 1.0 has the base, eco1 and
+eco2; release 1.1 adds eco3, which changes metal and via layers only.
 
 ======== ======================================== ======================================
 revision lane                                     engine
 ======== ======================================== ======================================
-base     frozen RTL, narrowing drops the low      frozen RTL, the merge takes a beat
-         bits and saturates                       while one or more credits remain
+base     narrowing drops the low bits and         the merge takes a beat while one or
+         saturates; version 1                     more credits remain; version 1
 eco1     narrowing rounds to nearest, ties away   the base engine's layout around the
-         from zero, then saturates                eco1 lanes, its GDS merged again
+         from zero, then saturates; version 2     eco1 lanes, its GDS merged again
 eco2     the eco1 lane                            the merge stops while fewer than two
                                                   credits remain, so the receiver always
-                                                  keeps one entry free
+                                                  keeps one entry free; version 2
+eco3     a TABLE_LO read or TABLE_HI write with   version 3, with the eco3 lanes; metal
+         table select 6 or 7 also sets STATUS     and via layers only
+         bit 4; version 3; metal and via layers
+         only
 ======== ======================================== ======================================
 
-The eco1 lane kept its ports, pins, pin order, outline and clock tree, and
-moved 51 cells (signoff-lane-eco1-02). The eco2 engine kept its ports, pins,
-outline and clock tree and added 2 cells and moved none (signoff-engine-eco2-03). The
-rounding changes the results of eco1 and eco2 against the base, and the
-credit reserve of eco2 keeps the receiver at 15 beats or fewer.
+In release 1.1 the eco1 lane kept its ports, pins, pin order, outline and
+clock tree and moved 63 cells (signoff-1.1-01). The eco3 lane and engine
+kept their base layers, ports, pins, pin order, outline and clock tree
+against eco2 and added and moved no cell; their masks differ from eco2's on
+M2, M3, M4, V1, V2 and V3 (eco3-01). In release 1.0 the eco1 lane moved 51
+cells (signoff-lane-eco1-02) and the eco2 engine added 2 cells and moved
+none (signoff-engine-eco2-03).
 
-========== ============== ====================== ========== ========== ============
-revision   level          sign-off               setup, SS  hold, FF   verdict
-========== ============== ====================== ========== ========== ============
-base       ``pwt_lane``   signoff-lane-05        +38.0 ps   +2.7 ps    SIGNOFF PASS
-base       ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF PASS
-eco1       ``pwt_lane``   signoff-lane-eco1-02   +21.2 ps   +2.7 ps    SIGNOFF PASS
-eco1       ``pwt_engine`` signoff-engine-eco1-03 +105.6 ps  +7.1 ps    SIGNOFF PASS
-eco2       ``pwt_engine`` signoff-engine-eco2-03 +105.6 ps  +7.1 ps    SIGNOFF PASS
-========== ============== ====================== ========== ========== ============
+============ ============== ====================== ========== ========== ============
+revision     level          sign-off               setup, SS  hold, FF   verdict
+============ ============== ====================== ========== ========== ============
+base, 1.1    ``pwt_lane``   signoff-1.1-01         +31.4 ps   +5.7 ps    SIGNOFF PASS
+base, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    see below
+eco1, 1.1    ``pwt_lane``   signoff-1.1-01         +16.7 ps   +5.7 ps    SIGNOFF PASS
+eco1, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco2, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco3, 1.1    ``pwt_lane``   signoff-1.1-01         +16.7 ps   +5.7 ps    SIGNOFF PASS
+eco3, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
+base, 1.0    ``pwt_lane``   signoff-lane-05        +38.0 ps   +2.7 ps    SIGNOFF PASS
+base, 1.0    ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF PASS
+============ ============== ====================== ========== ========== ============
 
-Flat timing of the engine with its lanes gave, in ``func``, +34.5 ps of
-setup and +2.7 ps of hold on the base (``make checks`` on the data of
-signoff-engine-07), and +12.0 ps and +2.7 ps on the revisions (``make checks-eco1``,
-``make checks-eco2``).
+The 1.1 base engine's whole run failed only its ``record`` check, because the
+spares moved its cell area and setup slack from the figures on record; the
+figures were renewed, and a second whole run had not ended when these notes
+were written (signoff-1.1-01).
+
+Flat timing of the engine with its lanes gave, in ``func``, +31.2 ps of
+setup at SS and +5.6 ps of hold at FF on the 1.1 base (``make checks`` on the
+data of signoff-1.1-01), and +16.6 ps and +5.6 ps on eco1 (``make
+checks-eco1``); in release 1.0, +34.5 ps and +2.7 ps (signoff-engine-07).
 
 ``make handoff`` collects the base views and ``make eco-handoff`` those of
 the revisions, in ``build/handoff/REVISION/LEVEL`` for the revisions
-``base``, ``eco1`` and ``eco2`` and the levels ``pwt_lane`` and
+``base``, ``eco1``, ``eco2`` and ``eco3`` and the levels ``pwt_lane`` and
 ``pwt_engine``. Every folder holds the same set of files, and each revision
 has a ``MANIFEST.txt`` with every file's source and checksum, the commit and
 the sign-off run that gave the parasitics. The manifests of release 1.0 name commit
@@ -611,7 +627,7 @@ file                                    content
 
 The engine's netlist holds the six lanes as blocks, so a flat netlist needs
 the lane's netlist of the same revision beside it. Revision eco2 keeps the
-lane of eco1. The engine of eco1 is the base engine's layout, netlist and
+lane of eco1, and eco3 has lanes of its own. The engine of eco1 is the base engine's layout, netlist and
 parasitics, with its GDS merged again with the eco1 lanes and its timing
 views and constraints written again with the eco1 lanes inside. The SDC files
 are the layout tool's resolved constraints. They name a reference register
@@ -636,8 +652,9 @@ Known limits
   drives 141 um of M7 to the root point with no cell between. A weaker driver
   adds to every register alike. The project's clock limits are its own
   choice, and the specification gives none.
-- Hold has the least margin in the lane, +2.7 ps at FF (signoff-lane-05) and
-  +2.7 ps in flat timing (signoff-engine-07).
+- Hold has the least margin in the lane, +5.7 ps at FF and +5.6 ps in flat
+  timing (signoff-1.1-01; +2.7 ps in release 1.0). A metal-only change can
+  add no hold buffer, so it must keep within that.
 - Capture with ``test_mode`` high is timed in neither mode, since ``func``
   holds ``test_mode`` at 0 and ``shift`` holds ``scan_en`` at 1. The
   project's scan check does not test capture or the chain order against a

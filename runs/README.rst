@@ -51,6 +51,17 @@ eco2-01     late change,      +18.4  0     +12.1 --       0     594.0 x 282.7 cr
 engine-10   routed            +98.0  0     +12.1 5        0     594.0 x 282.7 clk on M7 mid south, trunk
                                                                                to the lanes; 21,980 cells;
                                                                                ``engine-10-route.png``
+lane-09     routed            +27.5  0     +9.1  9        0     185.8 x 123.9 release 1.1 base: 18 spare
+                                                                               islands, revision-ID pairs,
+                                                                               hold margin 9 ps
+engine-11   routed            +76.1  0     +12.1 5        0     594.0 x 282.7 release 1.1 base: 16 spare
+                                                                               islands on the spine, no
+                                                                               loadless cells, lanes in the
+                                                                               core
+eco3-01     late change,      +2.4   0     +9.1  --       0     185.8 x 123.9 metal only: 5 spare gates,
+            both levels                                                       version bit 0; M2 to M4 and
+                                                                               V1 to V3 changed;
+                                                                               ``eco3-01-diff.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
@@ -61,3 +72,9 @@ same layouts, and signed them off under the release bars; its record is
 
 ``drc-draws-01.rst`` records further draws of the sign-off's DRC windows on
 the release's layouts (``--only drc`` with other seeds).
+
+The revisions eco1 and eco2 of release 1.1 were built again on ``lane-09``
+and ``engine-11`` by the same scripts (flow timing of the eco1 lane +2.4 ps
+setup and +9.1 ps hold, of the eco2 engine +76.1 and +12.1 ps); their
+records are the sign-off runs. ``signoff-1.1-01.rst`` records the sign-off
+of all seven configurations of release 1.1.

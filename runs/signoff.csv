@@ -52,19 +52,41 @@ pwt_engine_eco2,bench_steady_end_ns,66936
 pwt_engine_eco2,bench_steady_start_ns,46459
 pwt_engine_eco2,bench_translators,1
 pwt_engine_eco2,box_interval_times_translators,2048
-pwt_engine_eco2,cell_area_um2,3518.82
-pwt_engine_eco2,core_area_um2,166029
+pwt_engine_eco2,cell_area_um2,3598.08
+pwt_engine_eco2,core_area_um2,166189
 pwt_engine_eco2,die_area_um2,167918
 pwt_engine_eco2,excepted_endpoints,344
 pwt_engine_eco2,exceptions,14
-pwt_engine_eco2,hold_slack_ns,0.007089
+pwt_engine_eco2,hold_slack_ns,0.005892
 pwt_engine_eco2,max_delays_ns,10.909
 pwt_engine_eco2,period_ns,0.909
-pwt_engine_eco2,power_mw,536.378
-pwt_engine_eco2,setup_slack_ns,0.105583
-pwt_engine_eco2,synth_cells,17712
-pwt_engine_eco2,timed_endpoints,22855
-pwt_engine_eco2,wire_length_um,305360
+pwt_engine_eco2,power_mw,536.228
+pwt_engine_eco2,setup_slack_ns,0.081563
+pwt_engine_eco2,synth_cells,17719
+pwt_engine_eco2,timed_endpoints,22887
+pwt_engine_eco2,wire_length_um,304411
+pwt_engine_eco3,bench_box_interval_cycles,2048
+pwt_engine_eco3,bench_credit_level_0_cycles,0
+pwt_engine_eco3,bench_credit_level_1_cycles,5976
+pwt_engine_eco3,bench_credit_level_2_cycles,9027
+pwt_engine_eco3,bench_credit_level_3_cycles,10713
+pwt_engine_eco3,bench_steady_end_ns,66936
+pwt_engine_eco3,bench_steady_start_ns,46459
+pwt_engine_eco3,bench_translators,1
+pwt_engine_eco3,box_interval_times_translators,2048
+pwt_engine_eco3,cell_area_um2,3598.08
+pwt_engine_eco3,core_area_um2,166189
+pwt_engine_eco3,die_area_um2,167918
+pwt_engine_eco3,excepted_endpoints,344
+pwt_engine_eco3,exceptions,14
+pwt_engine_eco3,hold_slack_ns,0.005892
+pwt_engine_eco3,max_delays_ns,10.909
+pwt_engine_eco3,period_ns,0.909
+pwt_engine_eco3,power_mw,536.232
+pwt_engine_eco3,setup_slack_ns,0.081563
+pwt_engine_eco3,synth_cells,17714
+pwt_engine_eco3,timed_endpoints,22887
+pwt_engine_eco3,wire_length_um,304411
 pwt_lane,bench_box_interval_cycles,2048
 pwt_lane,bench_credit_level_0_cycles,6886
 pwt_lane,bench_credit_level_1_cycles,14326
