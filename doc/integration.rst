@@ -593,8 +593,9 @@ base, 1.0    ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF
 
 The 1.1 base engine's whole run failed only its ``record`` check, because the
 spares moved its cell area and setup slack from the figures on record; the
-figures were renewed, and a second whole run had not ended when these notes
-were written (signoff-1.1-01).
+figures were renewed in two steps; the second whole run still failed
+``record`` on the cell area, which the first step had not renewed, and a
+third whole run has not been made (signoff-1.1-01).
 
 Flat timing of the engine with its lanes gave, in ``func``, +31.2 ps of
 setup at SS and +5.6 ps of hold at FF on the 1.1 base (``make checks`` on the

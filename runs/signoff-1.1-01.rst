@@ -44,8 +44,18 @@ The spare islands and revision ties add 272 cells at the engine level, and
 the worst setup path moved from +105.6 to +81.6 ps. Those figures were
 renewed with ``signoff run signoff/pwt_engine.toml --only size,slack,record
 --record`` (4 figures written) and the eco runs were recorded with
-``--record``; a whole run of ``pwt_engine`` against the renewed file was still running
-when this record was written (see the README's *Status*).
+``--record``; a second whole run of ``pwt_engine`` against the renewed file passed 29 of
+its 30 checks and failed ``record`` again on the cell area alone, which
+those checks do not give:
+
+::
+
+  FAIL  record       23 of 24 items passed, 0 s
+          fail cell_area_um2: 3597.9, recorded as 3518.6 (within 70.4)
+
+``signoff run signoff/pwt_engine.toml --only placement,record --record``
+then renewed the die, core and cell areas (3 figures). A third whole run
+has not been made.
 
 The frozen check of ``pwt_lane_eco3`` against the lane of eco1 keeps the
 base layers, ports, pins, pin order, outline, clock tree and the layers V4

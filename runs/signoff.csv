@@ -8,8 +8,8 @@ pwt_engine,bench_steady_end_ns,66936
 pwt_engine,bench_steady_start_ns,46459
 pwt_engine,bench_translators,1
 pwt_engine,box_interval_times_translators,2048
-pwt_engine,cell_area_um2,3518.64
-pwt_engine,core_area_um2,166029
+pwt_engine,cell_area_um2,3597.89
+pwt_engine,core_area_um2,166189
 pwt_engine,die_area_um2,167918
 pwt_engine,excepted_endpoints,344
 pwt_engine,exceptions,14
