@@ -170,13 +170,9 @@ $(ECO)/eco1/pwt_engine/final.gds: $(ECO)/eco1/pwt_engine/gds.stamp
 	@$(GDS_MERGE) -rd def=$(ENGINE)/final.def -rd gds=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
 	  -rd libraries="$(CELL_GDS) $(ECO1_LANE)/final.gds" -rd empty="$(EMPTY_CELLS)" > $(dir $@)gds.log 2>&1
 
-# Sign-off of the revisions, one level at a time, after the base
+# Sign-off of the revisions alone (SIGNOFF_JOBS and SIGNOFF_THREADS as for make signoff), then their checks
 signoff-eco: eco-revisions
-	signoff run signoff/pwt_lane_eco1.toml --out build/signoff/pwt_lane_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/pwt_engine_eco1.toml --out build/signoff/pwt_engine_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/pwt_engine_eco2.toml --out build/signoff/pwt_engine_eco2 -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/pwt_lane_eco3.toml --out build/signoff/pwt_lane_eco3 -j $(THREADS) $(SIGNOFF_FLAGS)
-	signoff run signoff/pwt_engine_eco3.toml --out build/signoff/pwt_engine_eco3 -j $(THREADS) $(SIGNOFF_FLAGS)
+	@$(SIGNOFF_RUN) $(addprefix signoff-run-,$(ECO_SIGNOFF))
 	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2 checks-eco3
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
