@@ -43,7 +43,7 @@ help:
 	@echo "make route-pictures                  pictures of both routed levels"
 	@echo "make signoff                         every level and revision from the RTL, the sign-off of all seven"
 	@echo "                                     configurations and the project's checks; SIGNOFF_FLAGS=--release for"
-	@echo "                                     a release (or --record), SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 side by side"
+	@echo "                                     a release (or --record), SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 side by side"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
 	@echo "make eco-handoff                     the same for the late-change revisions, in build/handoff/eco1 and eco2,"
 	@echo "                                     the SPEF from their sign-off runs (make signoff-eco)"
@@ -402,18 +402,18 @@ layouts:
 # Every level and revision from the RTL, then the sign-off of all seven configurations, then the project's
 # own checks on each revision's sign-off data (final netlists and parasitics).
 # SIGNOFF_FLAGS passes options to every configuration's run, such as --release for a release or --record.
-# SIGNOFF_JOBS runs that many configurations side by side once every layout is built, each at
-# SIGNOFF_THREADS threads; the layouts keep THREADS, so they are the same as at any other SIGNOFF_JOBS.
+# SIGNOFF_PARALLEL runs that many configurations side by side once every layout is built, each at
+# SIGNOFF_THREADS threads; the layouts keep THREADS, so they are the same as at any other SIGNOFF_PARALLEL.
 # An engine's sign-off needs about 10 GB at its peak: on a machine of 47 GB and 15 cores,
-# SIGNOFF_JOBS=3 SIGNOFF_THREADS=5 at most. The sign-off of an engine reads that of its lane (its
+# SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 at most. The sign-off of an engine reads that of its lane (its
 # levels check), so within make signoff and make signoff-eco each engine waits for its lane's run.
 # Every configuration runs even where another failed (-k); the target then fails before the checks.
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS ?= 1
+SIGNOFF_PARALLEL ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 ECO_SIGNOFF := pwt_lane_eco1 pwt_lane_eco3 pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3
 SIGNOFF_ALL := pwt_lane pwt_lane_eco1 pwt_lane_eco3 pwt_engine pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3
-SIGNOFF_RUN = $(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) --output-sync=target SIGNOFF_ORDERED=1
+SIGNOFF_PARALLEL_FLAGS = --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target SIGNOFF_ORDERED=1
 signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 ifeq ($(SIGNOFF_ORDERED),1)
@@ -423,7 +423,7 @@ signoff-run-pwt_engine_eco3: signoff-run-pwt_lane_eco3
 endif
 signoff: layouts
 	@$(MAKE) --no-print-directory eco-revisions
-	@$(SIGNOFF_RUN) $(addprefix signoff-run-,$(SIGNOFF_ALL))
+	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(SIGNOFF_ALL))
 	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3
 
 # ---------------------------------------------------------------- continuous integration

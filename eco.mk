@@ -170,9 +170,9 @@ $(ECO)/eco1/pwt_engine/final.gds: $(ECO)/eco1/pwt_engine/gds.stamp
 	@$(GDS_MERGE) -rd def=$(ENGINE)/final.def -rd gds=$@ -rd lefs="$(TECH_LEF) $(CELL_LEFS) $(MEMORY_LEFS) $(ECO1_LANE_VIEWS)/pwt_lane.lef" \
 	  -rd libraries="$(CELL_GDS) $(ECO1_LANE)/final.gds" -rd empty="$(EMPTY_CELLS)" > $(dir $@)gds.log 2>&1
 
-# Sign-off of the revisions alone (SIGNOFF_JOBS and SIGNOFF_THREADS as for make signoff), then their checks
+# Sign-off of the revisions alone (SIGNOFF_PARALLEL and SIGNOFF_THREADS as for make signoff), then their checks
 signoff-eco: eco-revisions
-	@$(SIGNOFF_RUN) $(addprefix signoff-run-,$(ECO_SIGNOFF))
+	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(ECO_SIGNOFF))
 	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2 checks-eco3
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine

@@ -68,7 +68,7 @@ moved. The engine of eco1 is the exception. Its layout is the base engine's
 own, which sign-off will not compare with itself, so it has no frozen table.
 Each engine configuration names its own power workload, because the
 revisions' bench runs carry their cases folder and versions in their names. ``make
-signoff-eco`` runs them, each engine after its lane (``SIGNOFF_JOBS`` of
+signoff-eco`` runs them, each engine after its lane (``SIGNOFF_PARALLEL`` of
 them side by side), and then the project's own checks on each revision
 (``make checks-eco1``, ``make checks-eco2``, ``make checks-eco3``).
 
