@@ -1,6 +1,6 @@
 # Model, testbench, continuous integration and sign-off runs
 
-.PHONY: model cases bench bench-version-bad ci ci-signoff-engine ci-signoff-lane ci-early ci-eco
+.PHONY: model cases bench bench-version-bad rtl-tests ci ci-signoff-engine ci-signoff-lane ci-early ci-eco
 
 SIGNOFF_JOBS ?= 4
 
@@ -51,7 +51,12 @@ ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/ec
 	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants BENCH_JOBS=2
 
 # everything that continuous integration runs; the four groups run side by side
-ci: model check-floorplan-bad check-bad check-sdc-bad bench-version-bad
+# unit tests of the RTL blocks, and the engine with stand-in lanes at three seeds
+rtl-tests:
+	@bash tests/units/run.sh -j 2
+	@sh tests/engine/run_smoke.sh
+
+ci: model rtl-tests check-floorplan-bad check-bad check-sdc-bad bench-version-bad
 	@$(MAKE) --no-print-directory -j 4 ci-signoff-engine ci-signoff-lane ci-early ci-eco
 # ---------------------------------------------------------------- project checks
 

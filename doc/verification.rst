@@ -333,6 +333,43 @@ base RTL), with the same three verdicts. There the failing run reports 24
 failures, all of them overruns. On the base RTL in Verilator, the other ten
 runs give the same logs as before the run was added.
 
+Unit tests and the smoke test
+-----------------------------
+
+Beside the testbench, ``tests/units/run.sh`` runs eight unit benches of the
+RTL blocks (multiplier, narrowing, translator, accumulate, bank, FIFO,
+synchronizers and the clock gate) and ``tests/engine/run_smoke.sh`` runs the
+engine with stand-in lanes at seeds 1 to 3, both in Verilator. Both are part
+of ``make ci`` (``make rtl-tests``) since release 1.1.
+
+Before that, both failed and were listed as misses. Neither failure was a
+fault of the design, because each test had not followed a change that the
+specification had made:
+
+=================== ============================ ================================
+test                failure                      cause
+=================== ============================ ================================
+engine smoke test   30 to 32 headers a seed with It set header bit 24 on a
+                    bit 24 clear, and            saturation of the merge, which
+                    ``ENGINE_INFO`` read         goes to ``ENGINE_STATUS`` bit 1
+                    ``00001601`` for             since the header was sent ahead
+                    ``00002601``                 of the sums, and it expected
+                                                 two translators
+clock-gate bench    no model for                 The clock gate became the LVT
+                    ``ICGx1_ASAP7_75t_L``        cell, and the kit has Verilog
+                                                 models of its RVT cells only
+=================== ============================ ================================
+
+The smoke test now expects bit 24 from the lanes' own flags only (the merge's
+saturation is still checked in ``ENGINE_STATUS``) and ``ENGINE_INFO`` from
+the package's ``TRANSLATORS`` and ``ENGINE_VERSION``. Run on the RTL from
+before the header change, with version 1 put in for the package's version,
+the corrected test fails 31 times on headers with bit 24 set. The unit
+script renames the kit's RVT model of the clock gate, which has the same
+function in both Liberty files, to the LVT name in a copy in its build
+folder. Its bench then passes with the same counts as before the change
+(32,000 checks, 3,517 pulses passed and 483 blocked).
+
 Mutants and coverage
 --------------------
 

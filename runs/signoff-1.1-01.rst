@@ -16,8 +16,8 @@ configuration        verdict        checks     setup, SS  hold, FF   cells      
 ``pwt_lane_eco1``    SIGNOFF PASS   30         +16.7 ps   +5.7 ps    31,455     63 moved, 407 added
 ``pwt_lane_eco3``    SIGNOFF PASS   29         +16.7 ps   +5.7 ps    31,455     0 moved, 0 added,
                                                                                 15 nets rerouted
-``pwt_engine``       SIGNOFF FAIL   29 of 30   +81.6 ps   +5.9 ps    22,331     ``record`` only, see
-                                                                                below
+``pwt_engine``       SIGNOFF PASS   30         +81.6 ps   +5.9 ps    22,331     third run, ``record``
+                                                                                failed twice before
 ``pwt_engine_eco1``  SIGNOFF PASS   29         +81.6 ps   +5.9 ps    22,331     recorded
 ``pwt_engine_eco2``  SIGNOFF PASS   30         +81.6 ps   +5.9 ps    22,333     2 added, 0 moved
 ``pwt_engine_eco3``  SIGNOFF PASS   30         +81.6 ps   +5.9 ps    22,333     0 moved, 0 added,
@@ -55,7 +55,16 @@ those checks do not give:
 
 ``signoff run signoff/pwt_engine.toml --only placement,record --record``
 then renewed the die, core and cell areas (3 figures). A third whole run
-has not been made.
+at commit ``5cf410f`` (7 threads, alone beside ``make ci``, 44 min) passed
+every check against the renewed file:
+
+::
+
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS pwt_engine: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Its figures equal the first run's (setup +81.6 ps, hold +5.89 ps, cell area
+3,597.9 um2).
 
 The frozen check of ``pwt_lane_eco3`` against the lane of eco1 keeps the
 base layers, ports, pins, pin order, outline, clock tree and the layers V4

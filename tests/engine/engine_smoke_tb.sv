@@ -101,7 +101,6 @@ module engine_smoke_tb;
       for (int part = 0; part < 8; part++) begin
         sum = 0;
         for (int lane = 0; lane < 6; lane++) sum += int'($signed(lane_part(lane, want[15:0], beat, part)));
-        if (sum > 32767 || sum < -32768) saturated = 1'b1;
         if (sum > 32767) sum = 32767;
         if (sum < -32768) sum = -32768;
         if (beats[beat][16*part +: 16] != 16'(sum)) fail($sformatf("tag %h beat %0d part %0d", want[15:0], beat, part));
@@ -277,7 +276,7 @@ module engine_smoke_tb;
     drain_rate = 2;
 
     // ring: engine registers, lanes, errors
-    ring_access(1'b0, 4'd7, 8'h00, '0, 2'd0, 32'h2601);
+    ring_access(1'b0, 4'd7, 8'h00, '0, 2'd0, {18'd0, 2'(pwt_lane_pkg::TRANSLATORS), 4'd6, pwt_lane_pkg::ENGINE_VERSION});
     ring_access(1'b0, 4'd7, 8'h03, '0, 2'd0, 32'(received));
     ring_access(1'b0, 4'd7, 8'h01, '0, 2'd0, 32'h3);
     ring_access(1'b1, 4'd7, 8'h01, 32'h1, 2'd0, '0);

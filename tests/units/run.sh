@@ -3,8 +3,13 @@
 set -u
 
 out=${UNIT_OUT:-build/units/obj}
-kit_cells=$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 mkdir -p "$out"
+
+# The kit has Verilog models of its RVT cells only. The RTL's clock gate is
+# the LVT cell of the same function, so we rename the model in a copy.
+kit_cells=$out/asap7sc7p5t_SEQ_LVT_TT.v
+sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
+  "$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$kit_cells"
 
 declare -A files=(
   [pwt_cmul_tb]="rtl/common/pwt_cmul.sv"
@@ -29,7 +34,7 @@ for bench in pwt_cmul_tb pwt_narrow_tb pwt_translator_tb pwt_cmac_tb pwt_acc_ban
     echo "PASS $bench"
     passed=$((passed + 1))
   else
-    echo "FAIL $bench (see $out/$bench.log)"
+    echo "FAIL $bench (see $out/$bench.build.log and $out/$bench.log)"
     failed=$((failed + 1))
   fi
 done
