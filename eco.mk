@@ -250,8 +250,7 @@ HANDOFF_ENGINE_ECO3_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco3
 
 .PHONY: eco-handoff
 eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIEWS)/pwt_engine.pins \
-  $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins $(ECO3_ENGINE_VIEWS)/pwt_engine.lef \
-  $(ECO3_ENGINE_VIEWS)/pwt_engine.pins
+  $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
 	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF)
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_engine --gds $(ECO1_ENGINE)/final.gds --netlist $(ENGINE)/final.v \

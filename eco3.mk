@@ -162,6 +162,10 @@ $(ECO3_ENGINE_VIEWS)/pwt_engine.lef: $(ECO3_ENGINE_VIEWS)/views.stamp
 	done
 $(eval $(call engine_pins,$(ECO3_ENGINE)/final.def,$(ECO3_ENGINE_VIEWS)))
 
+# The hand-off of eco3 (make eco-handoff) needs these views. They are named here, because a rule's
+# prerequisites are expanded as it is read, and eco.mk's rule comes before these variables are set.
+eco-handoff: $(ECO3_ENGINE_VIEWS)/pwt_engine.lef $(ECO3_ENGINE_VIEWS)/pwt_engine.pins
+
 # Project checks on the sign-off data of eco3, and its spares against the base
 checks-eco3: $(ECO3_ENGINE_VIEWS)/pwt_engine.lef
 	@$(MAKE) --no-print-directory checks CHECKS=build/checks-eco3 CHECK_LANE_RUN=build/signoff/pwt_lane_eco3 \
