@@ -43,7 +43,7 @@ help:
 	@echo "make route-pictures                  pictures of both routed levels"
 	@echo "make signoff                         every level and revision from the RTL, the sign-off of all seven"
 	@echo "                                     configurations and the project's checks; SIGNOFF_FLAGS=--release for"
-	@echo "                                     a release (or --record), SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 side by side"
+	@echo "                                     a release (or --record), SIGNOFF_PARALLEL=2 SIGNOFF_THREADS=7 side by side"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
 	@echo "make eco-handoff                     the same for the late-change revisions, in build/handoff/eco1 and eco2,"
 	@echo "                                     the SPEF from their sign-off runs (make signoff-eco)"
@@ -404,9 +404,9 @@ layouts:
 # SIGNOFF_FLAGS passes options to every configuration's run, such as --release for a release or --record.
 # SIGNOFF_PARALLEL runs that many configurations side by side once every layout is built, each at
 # SIGNOFF_THREADS threads; the layouts keep THREADS, so they are the same as at any other SIGNOFF_PARALLEL.
-# An engine's sign-off needs about 10 GB at its peak: on a machine of 47 GB and 15 cores,
-# SIGNOFF_PARALLEL=3 SIGNOFF_THREADS=5 at most. The sign-off of an engine reads that of its lane (its
-# levels check), so within make signoff and make signoff-eco each engine waits for its lane's run.
+# An engine's sign-off takes 10 GB or more at its peaks, and three of them side by side ran a machine
+# of 47 GB out of memory: there, SIGNOFF_PARALLEL=2 SIGNOFF_THREADS=7 at most. The sign-off of an
+# engine reads that of its lane (its levels check), so here each engine waits for its lane's run.
 # Every configuration runs even where another failed (-k); the target then fails before the checks.
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1

@@ -19,12 +19,14 @@ sign-off under the release bars (run record ``release-1.0``). The release
 gave the same figures, layouts and views, so the runs named below stand for
 it, and its hand-off is the one that these notes describe.
 
-Release 1.1 is in preparation. Its base adds spare cells and revision IDs to
-both levels (layouts ``lane-09`` and ``engine-11``, with the same outline
-and pins), and a third revision, eco3, changes metal and via layers only.
-Its sections below name the runs of ``signoff-1.1-01``. Where a figure still
-names a run of release 1.0, the 1.1 layouts have not yet been signed off
-under the release bars, and the figure is that of release 1.0.
+Release 1.1 is commit ``61a623e`` (run record ``release-1.1``). Its base adds
+spare cells and revision IDs to both levels (layouts ``lane-09`` and
+``engine-11``, with the same outline and pins), and a third revision, eco3,
+changes metal and via layers only. Its sections below name the working runs
+of ``signoff-1.1-01``. The release's sign-offs gave the same figures and
+layouts, so those runs stand for it, and its hand-off (manifests in
+``runs/release-1.1/``) is the one that these notes describe. Where a figure
+names a run of release 1.0, it is that of release 1.0.
 
 Outline and abstract
 --------------------
@@ -581,7 +583,7 @@ none (signoff-engine-eco2-03).
 revision     level          sign-off               setup, SS  hold, FF   verdict
 ============ ============== ====================== ========== ========== ============
 base, 1.1    ``pwt_lane``   signoff-1.1-01         +31.4 ps   +5.7 ps    SIGNOFF PASS
-base, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    see below
+base, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
 eco1, 1.1    ``pwt_lane``   signoff-1.1-01         +16.7 ps   +5.7 ps    SIGNOFF PASS
 eco1, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
 eco2, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
@@ -591,11 +593,11 @@ base, 1.0    ``pwt_lane``   signoff-lane-05        +38.0 ps   +2.7 ps    SIGNOFF
 base, 1.0    ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF PASS
 ============ ============== ====================== ========== ========== ============
 
-The 1.1 base engine's whole run failed only its ``record`` check, because the
-spares moved its cell area and setup slack from the figures on record; the
-figures were renewed in two steps; the second whole run still failed
-``record`` on the cell area, which the first step had not renewed, and a
-third whole run has not been made (signoff-1.1-01).
+Under ``--release`` on the release's clone, all seven configurations gave
+SIGNOFF PASS with these figures (release-1.1). The base engine's first two
+working runs had failed only their ``record`` check, because the spares moved
+its cell area and setup slack from the figures on record; with those
+renewed, its third working run passed (signoff-1.1-01).
 
 Flat timing of the engine with its lanes gave, in ``func``, +31.2 ps of
 setup at SS and +5.6 ps of hold at FF on the 1.1 base (``make checks`` on the
@@ -607,7 +609,9 @@ the revisions, in ``build/handoff/REVISION/LEVEL`` for the revisions
 ``base``, ``eco1``, ``eco2`` and ``eco3`` and the levels ``pwt_lane`` and
 ``pwt_engine``. Every folder holds the same set of files, and each revision
 has a ``MANIFEST.txt`` with every file's source and checksum, the commit and
-the sign-off run that gave the parasitics. The manifests of release 1.0 name commit
+the sign-off run that gave the parasitics. The manifests of release 1.1 name commit
+``61a623e`` and are kept with its run record (``runs/release-1.1/``). Those of
+release 1.0 name commit
 ``51805c5``, and copies of them, with each file's checksum, are kept with its
 run record (``runs/release-1.0/``).
 

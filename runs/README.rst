@@ -15,53 +15,53 @@ records of their own (``signoff-*.rst``).
 run         stage reached     WNS    TNS   hold  overflow DRC   area          note
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 lane-01     placed            +42.3  0     --    --       --    190.5 x 126.9 first lane netlist, 31,125
-                                                                               cells synthesized
+                                                                              cells synthesized
 lane-02     placed            +47.9  0     --    285      --    188.4 x 125.6 tie cells crowd the bank
-                                                                               channel
+                                                                              channel
 lane-03     placed            +59.0  0     --    --       --    183.2 x 122.0 trial with one translator
 lane-04     placed            +51.2  0     --    1        --    188.8 x 125.8 tie cells per memory;
-                                                                               ``lane-04-place.png``
+                                                                              ``lane-04-place.png``
 ci-01       global placement  --     --    --    --       --    188.8 x 125.8 equivalence without answer,
-                                                                               then passed
+                                                                              then passed
 engine-01   placed            -5.0   -5.0  --    7        --    603.1 x 286.5 chain pin in func mode
 engine-02   placed            +66.6  0     --    2        --    603.1 x 286.5 ``engine-02-place.png``
 lane-05     hold repair       +14.5  0     +5.3  --       --    183.2 x 122.0 one translator, 28,682
-                                                                               cells; two give 33,524
+                                                                              cells; two give 33,524
 lane-06     routed            +5.4   0     +5.6  2        0     183.2 x 122.0 left bank column faces
-                                                                               west, pin strip for the
-                                                                               right one
+                                                                              west, pin strip for the
+                                                                              right one
 engine-03   routed            +10.9  0     +10.2 1        0     586.2 x 278.9 31,645 cells, hold padding
 lane-07     routed            +25.0  0     +5.1  0        0     185.8 x 123.9 FAx1 out, memory clocks
 engine-04   routed            +26.6  0     +5.1  2        0     594.0 x 282.7 21,506 cells
 lane-08     routed            +31.8  0     +4.9  0        0     185.8 x 123.9 test controls buffered;
-                                                                               ``lane-08-route.png``
+                                                                              ``lane-08-route.png``
 engine-05   routed            +9.7   0     +5.1  2        0     594.0 x 282.7 22,608 cells;
-                                                                               ``engine-05-route.png``
+                                                                              ``engine-05-route.png``
 engine-06   routed            +3.4   0     +12.1 1        0     594.0 x 282.7 hold margin 12 ps, heavier
-                                                                               M7 to M9 mesh
+                                                                              M7 to M9 mesh
 engine-07   routed            +21.0  0     +12.0 3        0     594.0 x 282.7 M8, M9 at 6 um, bump array
-                                                                               centred;
-                                                                               ``engine-07-route.png``
+                                                                              centred;
+                                                                              ``engine-07-route.png``
 engine-08   routed            +11.6  0     +12.1 4        0     594.0 x 282.7 M7 at 2.7 um over the lanes
 engine-09   routed            +18.5  0     +12.1 3        0     594.0 x 282.7 clock skew bound 25 ps
 eco1-01     late change, lane +1.5   0     +5.1  --       0     185.8 x 123.9 rounding, second patch;
-                                                                               first one -519.2 ps
+                                                                              first one -519.2 ps
 eco2-01     late change,      +18.4  0     +12.1 --       0     594.0 x 282.7 credit check, 2 cells
             engine
 engine-10   routed            +98.0  0     +12.1 5        0     594.0 x 282.7 clk on M7 mid south, trunk
-                                                                               to the lanes; 21,980 cells;
-                                                                               ``engine-10-route.png``
+                                                                              to the lanes; 21,980 cells;
+                                                                              ``engine-10-route.png``
 lane-09     routed            +27.5  0     +9.1  9        0     185.8 x 123.9 release 1.1 base: 18 spare
-                                                                               islands, revision-ID pairs,
-                                                                               hold margin 9 ps
+                                                                              islands, revision-ID pairs,
+                                                                              hold margin 9 ps
 engine-11   routed            +76.1  0     +12.1 5        0     594.0 x 282.7 release 1.1 base: 16 spare
-                                                                               islands on the spine, no
-                                                                               loadless cells, lanes in the
-                                                                               core
+                                                                              islands on the spine, no
+                                                                              loadless cells, lanes in the
+                                                                              core
 eco3-01     late change,      +2.4   0     +9.1  --       0     185.8 x 123.9 metal only: 5 spare gates,
             both levels                                                       version bit 0; M2 to M4 and
-                                                                               V1 to V3 changed;
-                                                                               ``eco3-01-diff.png``
+                                                                              V1 to V3 changed;
+                                                                              ``eco3-01-diff.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
@@ -78,3 +78,9 @@ and ``engine-11`` by the same scripts (flow timing of the eco1 lane +2.4 ps
 setup and +9.1 ps hold, of the eco2 engine +76.1 and +12.1 ps); their
 records are the sign-off runs. ``signoff-1.1-01.rst`` records the sign-off
 of all seven configurations of release 1.1.
+
+Release 1.1 (commit ``61a623e``) rebuilt ``lane-09``, ``engine-11`` and the
+revisions eco1, eco2 and eco3 from the RTL on a fresh clone of its parent,
+with the same layouts, and signed all seven configurations off under the
+release bars; its record is ``release-1.1.rst``, with copies of its hand-off
+manifests in ``release-1.1/``.
