@@ -8,18 +8,30 @@ include flow/settings/kit.mk
 include flow/settings/pwt_lane.mk
 include flow/settings/pwt_engine.mk
 
+# Speed grade. Empty for the 1.1 GHz grade of the first implementation; GRADE=1g2 builds the 1.2 GHz
+# grade of the same RTL in the same outlines, with its own constraints, settings (read after the
+# base's, which they override), build folders and views. Each grade's targets are also named after
+# its configurations: make pwt_lane_1g2.place is make GRADE=1g2 pwt_lane.place.
+GRADE ?=
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CLK_PERIOD_PS := 909
+ifneq ($(GRADE),)
+include flow/settings/pwt_lane$(GRADE_SUFFIX).mk
+include flow/settings/pwt_engine$(GRADE_SUFFIX).mk
+endif
+
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 .PHONY: FORCE help synth floorplan place pictures ci-flow check-floorplan check-floorplan-bad check-spares-bad pwt_lane.congestion \
-  pwt_lane.pictures pwt_engine.congestion pwt_engine.pictures pwt_engine.power_sources \
+  pwt_lane.pictures pwt_lane.bank-loops pwt_engine.congestion pwt_engine.pictures pwt_engine.power_sources \
   pwt_lane.synth pwt_lane.floorplan pwt_lane.place pwt_lane.views pwt_engine.synth pwt_engine.floorplan \
   pwt_engine.place pwt_engine.views handoff pwt_lane.handoff pwt_engine.handoff route-pictures layouts signoff
 
 STAMP = python3 flow/stamp.py
-LANE := build/pwt_lane
+LANE := build/pwt_lane$(GRADE_SUFFIX)
 LANE_VIEWS := $(LANE)/views
-ENGINE := build/pwt_engine
+ENGINE := build/pwt_engine$(GRADE_SUFFIX)
 
 # Pictures come from OpenROAD's viewer, without a display
 VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -33,6 +45,11 @@ help:
 	@echo "make ci-flow                         lane through global placement, equivalence, floorplan check"
 	@echo "make check-floorplan                 both placed levels against the floorplan and scan targets"
 	@echo "make check-floorplan-bad             the check must find the faults of tests/cases"
+	@echo "make layouts-1g2                     both levels of the 1.2 GHz grade to GDS and their views; every level"
+	@echo "                                     target of the grade is named after its configuration (pwt_lane_1g2.place)"
+	@echo "make pwt_lane.bank-loops             the banks' read-add-write loops of the routed lane, cells and wires apart"
+	@echo "make checks-1g2                      the project's checks on the 1.2 GHz grade's sign-off data and placed levels"
+	@echo "make check-bad-1g2                   the checks that take the period must fail the case of tests/cases/bad_period at 833 ps"
 	@echo "make pwt_lane.gds | pwt_engine.gds   one level to its GDS, with every stage before"
 	@echo "make layouts                         both levels to GDS and their views"
 	@echo "make handoff                         hand-off views of both levels in build/handoff/base, with a manifest:"
@@ -133,6 +150,15 @@ pwt_lane.pictures: $(LANE)/place.def
 	@$(picture_env) PICTURE_DEF=$(LANE)/place.def PICTURE_PNG=$(LANE)/place_m6.png PICTURE_RESOLUTION=0.2 \
 	  PICTURE_LAYERS="M5 M6" $(VIEW) flow/picture.tcl >> $(LANE)/picture.log 2>&1
 	@python3 flow/place_stats.py $(LANE)/place.def --json $(LANE)/place_stats.json
+
+# The banks' read-add-write loops of the routed lane, cells and wires apart; LOOP_SDC times them against
+# other constraints, such as the 1.2 GHz grade's on the 1.1 GHz lane
+LOOP_SDC ?= $(LANE_SDC)
+LOOP_REPORT ?= $(LANE)/bank_loops.txt
+pwt_lane.bank-loops: $(LANE)/final.def
+	@$(layout_env) LOOP_ODB=$(LANE)/final.odb LOOP_SPEF=$(LANE)/final.spef SDC=$(LOOP_SDC) LOOP_REPORT=$(LOOP_REPORT) \
+	  $(PNR) flow/bank_loops.tcl > $(LOOP_REPORT:.txt=.log) 2>&1
+	@python3 flow/bank_loops.py $(LOOP_REPORT)
 
 # Abstract, pin order, timing views and constraints of the routed lane, each corner in a session of its own
 pwt_lane.views: $(LANE_VIEWS)/pwt_lane.lef
@@ -426,6 +452,22 @@ signoff: layouts
 	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(SIGNOFF_ALL))
 	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3
 
+# ---------------------------------------------------------------- the 1.2 GHz grade
+
+# Every target of a level, for the grade: make pwt_engine_1g2.gds, make pwt_lane_1g2.views
+.PHONY: layouts-1g2
+pwt_lane_1g2.%:
+	@$(MAKE) --no-print-directory GRADE=1g2 pwt_lane.$*
+pwt_engine_1g2.%:
+	@$(MAKE) --no-print-directory GRADE=1g2 pwt_engine.$*
+layouts-1g2:
+	@$(MAKE) --no-print-directory GRADE=1g2 layouts
+
+# The engine's shared sign-off settings with the grade's functional constraints
+signoff/pwt_engine_1g2.common.toml: signoff/pwt_engine.common.toml
+	@{ echo "# Generated from pwt_engine.common.toml by make $@: the same settings with the 1.2 GHz grade's constraints"; \
+	  sed 's#constraints/pwt_engine.func.sdc#constraints/pwt_engine_1g2.func.sdc#' $<; } > $@
+
 # ---------------------------------------------------------------- continuous integration
 
 # The lane through global placement, held to its constraints, the RTL and the floorplan targets
@@ -444,8 +486,8 @@ ci-flow: $(LANE)/global.odb
 	@python3 scripts/check_floorplan.py --level pwt_lane --def $(LANE)/global_legal.def --settings flow/settings/pwt_lane.mk
 
 check-floorplan: $(LANE)/place.def $(ENGINE)/place.def
-	@python3 scripts/check_floorplan.py --level pwt_lane --def $(LANE)/place.def --settings flow/settings/pwt_lane.mk
-	@python3 scripts/check_floorplan.py --level pwt_engine --def $(ENGINE)/place.def --settings flow/settings/pwt_engine.mk
+	@python3 scripts/check_floorplan.py --level pwt_lane --def $(LANE)/place.def $(call level_settings,pwt_lane)
+	@python3 scripts/check_floorplan.py --level pwt_engine --def $(ENGINE)/place.def $(call level_settings,pwt_engine)
 
 # The check must fail on a floorplan with known faults, each of which it has to name
 check-floorplan-bad:

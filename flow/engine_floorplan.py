@@ -25,6 +25,10 @@ LANE_HALO = 0.54
 M7_PITCH = 0.064
 M7_OFFSET = 0.016
 LANE_GRID = 0.432
+# A speed grade keeps the outline and the lanes' places of the first implementation: "WIDTH HEIGHT"
+# and "LOWER_Y UPPER_Y X0 X1 X2" in um are taken as given instead of being derived from the lane's size
+OUTLINE = os.environ.get("ENGINE_OUTLINE", "").split()
+LANE_PLACES = os.environ.get("ENGINE_LANE_PLACES", "").split()
 
 UPPER = ("u_lane_xpos", "u_lane_ypos", "u_lane_zpos")
 LOWER = ("u_lane_xneg", "u_lane_yneg", "u_lane_zneg")
@@ -97,6 +101,12 @@ def main():
     width = snap(2 * EDGE + 3 * lane_width + 2 * CHANNEL, SITE * 8, "up")
     core_height = snap(upper + lane_height - CORE_MARGIN, ROW, "up")
     height = round(core_height + 2 * CORE_MARGIN, 3)
+    given_columns = None
+    if OUTLINE:
+        width, height = (float(v) for v in OUTLINE)
+    if LANE_PLACES:
+        lower, upper, *given_columns = (float(v) for v in LANE_PLACES)
+        spine = round(upper - lower - lane_height, 3)
     die = (0.0, 0.0, width, height)
     # The outline stays as delivered in release 1.0. Its height came out one row short of the upper
     # lanes, so the core's top edge goes to the first row boundary above them instead.
@@ -112,11 +122,16 @@ def main():
     step = snap(lane_width + CHANNEL, LANE_GRID, "down")
     x = snap((width - 2 * step - lane_width) / 2, LANE_GRID, "nearest")
     for column in range(3):
+        if given_columns:
+            x = given_columns[column]
         columns.append(x)
         lanes.append(("pwt_lane", UPPER[column], x, upper, "R0"))
         lanes.append(("pwt_lane", LOWER[column], x, lower, "MX"))
         x = round(x + step, 3)
     channels = [(columns[i] + lane_width, columns[i + 1]) for i in range(2)]
+    if min(b - a for a, b in channels) < 0 or columns[0] < core[0] or columns[2] + lane_width > core[2] or \
+            lower < core[1] or lower + lane_height > upper:
+        raise SystemExit("engine_floorplan: the lanes do not fit the given places")
 
     # Reserved M6 groups of both rows, continued over the channels and the engine's edges
     reserved = []

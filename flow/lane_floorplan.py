@@ -24,6 +24,9 @@ BANK_CHANNEL = setting("LANE_BANK_CHANNEL", 16.0)
 PAIR_GAP = setting("LANE_PAIR_GAP", 1.08)
 BANK_GAP = setting("LANE_BANK_GAP", 0.96)
 FIXED_WIDTH = setting("LANE_WIDTH", 0.0)
+# A speed grade keeps the outline of the first implementation: "WIDTH HEIGHT" in um takes the die as
+# given instead of deriving it from the netlist, and the starting utilization then follows from it
+OUTLINE = os.environ.get("LANE_OUTLINE", "").split()
 
 PIN_WIDTH = 0.024
 PIN_ACCESS = 0.6
@@ -202,7 +205,12 @@ def main():
     table_w = sizes[TABLE][0]
     bank_w = sizes[BANK][0]
     band_width = 3 * (2 * table_w + PAIR_CHANNEL) + 2 * PAIR_GAP + 2 * bank_w + BANK_CHANNEL + 4 * HALO
-    width, height = outline(cell_area, macro_area, band_width)
+    if OUTLINE:
+        width, height = (float(v) for v in OUTLINE)
+        if width < band_width + 2 * CORE_MARGIN:
+            raise SystemExit(f"lane_floorplan: the band needs {band_width + 2 * CORE_MARGIN:.2f} um, the outline is {width} um")
+    else:
+        width, height = outline(cell_area, macro_area, band_width)
     die = (0.0, 0.0, width, height)
     core = (CORE_MARGIN, CORE_MARGIN, snap(width - CORE_MARGIN, SITE, "down"), round(height - CORE_MARGIN, 4))
 

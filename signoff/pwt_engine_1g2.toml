@@ -1,0 +1,19 @@
+include = ["signoff/pwt_engine_1g2.limits.toml", "signoff/pwt_engine_1g2.common.toml"]
+design = "designs/pwt_engine_1g2.json"
+
+[files]
+synth = "build/pwt_engine_1g2/synth.v"
+def = "build/pwt_engine_1g2/final.def"
+gds = "build/pwt_engine_1g2/final.gds"
+
+# The workload runs ring_clk at the functional mode's 10 ns; the bump sources are in the common file
+[power]
+workload = "test=workload +ring_ns=10"
+
+# The lane is a hardened partition, used here through its abstract
+[[macro]]
+name = "pwt_lane"
+lef = "build/pwt_lane_1g2/views/pwt_lane.lef"
+gds = "build/pwt_lane_1g2/final.gds"
+lib = { slow = "build/pwt_lane_1g2/views/pwt_lane_slow.lib", typical = "build/pwt_lane_1g2/views/pwt_lane_typical.lib", fast = "build/pwt_lane_1g2/views/pwt_lane_fast.lib" }
+
