@@ -56,19 +56,20 @@ rtl-tests:
 	@bash tests/units/run.sh -j 2
 	@sh tests/engine/run_smoke.sh
 
-ci: model rtl-tests check-floorplan-bad check-bad check-sdc-bad bench-version-bad
+ci: model rtl-tests check-floorplan-bad check-bad check-bad-1g2 check-sdc-bad bench-version-bad
 	@$(MAKE) --no-print-directory -j 4 ci-signoff-engine ci-signoff-lane ci-early ci-eco
 # ---------------------------------------------------------------- project checks
 
 include tools/checks.mk
 
 .PHONY: checks check-placed check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir check-ir-bad check-bad \
-  check-sdc-bad
+  check-sdc-bad checks-1g2 check-floorplan-spares check-bad-1g2 check-ir-bad-1g2
 
 CHECKS ?= build/checks
 
 # Sign-off's netlists and parasitics of each level, or before routing the placed ones (CHECK_STAGE=placed).
 # A late-change revision names its own sign-off runs and output folder (make checks-eco1, checks-eco2).
+# The core clock's period (CLK_PERIOD_PS), the constraints and the limits are the speed grade's.
 CHECK_STAGE ?= final
 CHECK_LANE_RUN ?= build/signoff/pwt_lane
 CHECK_ENGINE_RUN ?= build/signoff/pwt_engine
@@ -90,7 +91,8 @@ CHECK_ENGINE_DEF := $(ENGINE)/place.def
 endif
 flat_inputs = --top-netlist $(CHECK_ENGINE_NETLIST) --block-netlist $(CHECK_LANE_NETLIST) \
   --top-spef $(CHECK_ENGINE_SPEF) --block-spef $(CHECK_LANE_SPEF) --stage $(CHECK_STAGE) \
-  --slow-libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" --fast-libs "$(FAST_CELL_LIBS) $(MEMORY_LIBS)"
+  --slow-libs "$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" --fast-libs "$(FAST_CELL_LIBS) $(MEMORY_LIBS)" \
+  --period $(CLK_PERIOD_PS) --engine-func-sdc $(ENGINE_SDC) --engine-shift-sdc $(ENGINE_SHIFT_SDC) --lane-func-sdc $(LANE_SDC)
 
 checks: check-scan check-reset check-flat-timing check-clocks check-cell-mix check-m6 check-ir
 
@@ -128,10 +130,12 @@ check-m6:
 IR_CONFIG ?= signoff/pwt_engine.common.toml
 IR_ODB ?= $(ENGINE)/final.odb
 IR_ENGINE_DEF ?= $(ENGINE)/final.def
+CHECK_ENGINE_LIMITS ?= signoff/pwt_engine$(GRADE_SUFFIX).limits.toml
+CHECK_LANE_LIMITS ?= signoff/pwt_lane$(GRADE_SUFFIX).limits.toml
 ir_inputs = --odb $(IR_ODB) --engine-def $(IR_ENGINE_DEF) --lane-def $(CHECK_LANE_DEF) \
   --lane-lef $(LANE)/views/pwt_lane.lef --memory-lefs "$(MEMORY_LEFS)" --lane-report $(CHECK_LANE_RUN)/report.json \
-  --config $(IR_CONFIG) --limits signoff/pwt_engine.limits.toml --lane-limits signoff/pwt_lane.limits.toml \
-  --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS) $(LANE)/views/pwt_lane_typical.lib" --sdc constraints/pwt_engine.func.sdc \
+  --config $(IR_CONFIG) --limits $(CHECK_ENGINE_LIMITS) --lane-limits $(CHECK_LANE_LIMITS) \
+  --libs "$(TYPICAL_CELL_LIBS) $(MEMORY_LIBS) $(LANE)/views/pwt_lane_typical.lib" --sdc $(ENGINE_SDC) --period $(CLK_PERIOD_PS) \
   --rc $(PLATFORM)/setRC.tcl
 check-ir:
 	@$(check_tools) python3 scripts/ir_spread.py $(ir_inputs) --out $(CHECKS)/ir_spread
@@ -149,7 +153,8 @@ bad_libs = $(foreach part,INVBUF_LVT INVBUF_RVT,$(LIB_DIR)/asap7sc7p5t_$(part)_$
   $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_$(1)_nldm_220123.lib
 bad_flat = --top-netlist tests/cases/bad_flat/pwt_engine.v --block-netlist tests/cases/bad_flat/pwt_lane.v \
   --top-spef tests/cases/bad_flat/pwt_engine.spef --block-spef tests/cases/bad_flat/pwt_lane.spef \
-  --slow-libs "$(call bad_libs,SS)" --fast-libs "$(call bad_libs,FF)"
+  --slow-libs "$(call bad_libs,SS)" --fast-libs "$(call bad_libs,FF)" --period $(CLK_PERIOD_PS) --engine-func-sdc $(ENGINE_SDC) \
+  --engine-shift-sdc $(ENGINE_SHIFT_SDC) --lane-func-sdc $(LANE_SDC)
 check-bad:
 	@mkdir -p $(CHECKS)
 	@! $(check_tools) python3 scripts/scan_shift.py --netlist tests/cases/bad_scan/chains.v \
@@ -176,6 +181,65 @@ check-bad:
 	@grep -q "FAIL cells that match no rule (1): extra_buffer_1" $(CHECKS)/bad_size.txt \
 	  || { echo "engine_size missed its fault"; exit 1; }
 	@echo "check-bad: every check fails on its faulty input"
+
+# The 1.2 GHz grade: every check above on its sign-off data, then its placed floorplans and spares
+IR_CONFIG_1G2 ?= signoff/pwt_engine_1g2.toml
+checks-1g2:
+	@$(MAKE) --no-print-directory GRADE=1g2 checks check-floorplan-spares CHECKS=build/checks-1g2 \
+	  CHECK_LANE_RUN=build/signoff/pwt_lane_1g2 CHECK_ENGINE_RUN=build/signoff/pwt_engine_1g2 IR_CONFIG=$(IR_CONFIG_1G2)
+
+# Floorplan and scan targets of both placed levels, read with the grade's settings over the base's, and
+# every spare and revision-ID tie of the placement still in place in the final layout
+level_settings = --settings flow/settings/$(1).mk $(if $(GRADE),--settings flow/settings/$(1)_$(GRADE).mk)
+check-floorplan-spares:
+	@python3 scripts/check_floorplan.py --level pwt_lane --def $(LANE)/place.def $(call level_settings,pwt_lane)
+	@python3 scripts/check_floorplan.py --level pwt_engine --def $(ENGINE)/place.def $(call level_settings,pwt_engine)
+	@python3 scripts/check_spares.py --base $(LANE)/place.def --revision $(CHECK_LANE_DEF)
+	@python3 scripts/check_spares.py --base $(ENGINE)/place.def --revision $(CHECK_ENGINE_DEF)
+
+# The checks that take the period must pass the case of tests/cases/bad_period at 909 ps and fail it at
+# 833 ps, and refuse constraints or limits of another period than the one they are given
+period_case = --top-netlist tests/cases/bad_period/pwt_engine.v --block-netlist tests/cases/bad_period/pwt_lane.v \
+  --top-spef tests/cases/bad_period/pwt_engine.spef --block-spef tests/cases/bad_period/pwt_lane.spef \
+  --slow-libs "$(call bad_libs,SS)" --fast-libs "$(call bad_libs,FF)" --engine-shift-sdc constraints/pwt_engine.shift.sdc
+period_909 = $(period_case) --period 909 --engine-func-sdc constraints/pwt_engine.func.sdc --lane-func-sdc constraints/pwt_lane.func.sdc
+period_833 = $(period_case) --period 833 --engine-func-sdc constraints/pwt_engine_1g2.func.sdc \
+  --lane-func-sdc constraints/pwt_lane_1g2.func.sdc
+check-bad-1g2:
+	@mkdir -p $(CHECKS)
+	@$(check_tools) python3 scripts/flat_timing.py clocks $(period_909) --out $(CHECKS)/period_clocks_909 \
+	  > $(CHECKS)/period_clocks_909.txt || { echo "the clock check fails the case at 909 ps"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py clocks $(period_833) --out $(CHECKS)/period_clocks_833 \
+	  > $(CHECKS)/period_clocks_833.txt
+	@grep -q "FAIL lane_slow: clk latency up to [0-9.]* ps over lane alone, above 30% of 833 ps" $(CHECKS)/period_clocks_833.txt \
+	  || { echo "the clock check missed the lane's latency at 833 ps"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py timing $(period_909) --out $(CHECKS)/period_flat_909 \
+	  > $(CHECKS)/period_flat_909.txt
+	@! grep -q "^FAIL .* slack" $(CHECKS)/period_flat_909.txt || { echo "flat timing fails the case's slack at 909 ps"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py timing $(period_833) --out $(CHECKS)/period_flat_833 \
+	  > $(CHECKS)/period_flat_833.txt
+	@grep -q "FAIL func_slow: setup slack -" $(CHECKS)/period_flat_833.txt || { echo "flat timing missed the setup miss at 833 ps"; exit 1; }
+	@! $(check_tools) python3 scripts/flat_timing.py clocks $(period_case) --period 833 --engine-func-sdc constraints/pwt_engine_1g2.func.sdc \
+	  --lane-func-sdc constraints/pwt_lane.func.sdc --out $(CHECKS)/period_sdc > $(CHECKS)/period_sdc.txt
+	@grep -q "FAIL flat_timing cannot run: lane_slow: constraints/pwt_lane.func.sdc gives clk a period of 909 ps, not the 833 ps" \
+	  $(CHECKS)/period_sdc.txt || { echo "the clock check took the lane's constraints of 909 ps"; exit 1; }
+	@! python3 scripts/ir_spread.py --odb none --engine-def none --lane-def none --lane-lef none --memory-lefs none \
+	  --lane-report none --config none --limits signoff/pwt_engine_1g2.limits.toml --lane-limits signoff/pwt_lane.limits.toml \
+	  --libs none --sdc constraints/pwt_engine_1g2.func.sdc --period 833 --rc none --out $(CHECKS)/period_ir > $(CHECKS)/period_ir.txt
+	@grep -q "FAIL signoff/pwt_lane.limits.toml gives clk a period of 909 ps, not the 833 ps" $(CHECKS)/period_ir.txt \
+	  || { echo "ir_spread took the lane's limits of 909 ps"; exit 1; }
+	@echo "check-bad-1g2: the clock check and flat timing pass the case at 909 ps and fail it at 833 ps, and both they"
+	@echo "  and the drop check refuse files of 909 ps at 833 ps"
+
+# The drop check on the layout at 833 ps, with the grade's limits and the constraints of 909 ps
+check-ir-bad-1g2:
+	@mkdir -p $(CHECKS)
+	@! $(check_tools) python3 scripts/ir_spread.py $(ir_inputs) --limits signoff/pwt_engine_1g2.limits.toml \
+	  --lane-limits signoff/pwt_lane_1g2.limits.toml --sdc constraints/pwt_engine.func.sdc --period 833 \
+	  --out $(CHECKS)/bad_ir_1g2 > $(CHECKS)/bad_ir_1g2.txt
+	@grep -q "FAIL constraints/pwt_engine.func.sdc gives clk a period of 909 ps, not the 833 ps" $(CHECKS)/bad_ir_1g2.txt \
+	  || { echo "ir_spread took the constraints of 909 ps"; exit 1; }
+	@echo "check-ir-bad-1g2: the drop check refuses the engine's constraints of 909 ps at 833 ps"
 
 # The hand-off's SDC check must fail on constraints that lean on the sign-off installation or lack a clock
 check-sdc-bad:

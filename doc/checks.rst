@@ -50,6 +50,41 @@ clocks          propagated through the tree                   ideal
 ``make check-placed`` writes the placed netlists and estimated parasitics with
 ``scripts/estimate_parasitics.tcl``.
 
+Speed grades
+------------
+
+The 1.2 GHz grade is the same RTL in the same outlines with ``clk`` at 833 ps
+instead of 909 ps, and the checks are the same for both grades. The period of
+``clk`` is an input of every check that depends on it (``--period``, in ps),
+which the make files take from ``CLK_PERIOD_PS``. Those checks also read the
+grade's functional constraints and limits. The shift constraints are shared.
+Each of them reads the period of ``clk`` back from every constraint and limits
+file it is given and fails if it differs from ``--period``, so a grade is never
+judged against the other grade's files.
+
+================ ============================================= ==============================================
+input            1.1 GHz (``make checks``)                     1.2 GHz (``make checks-1g2``)
+================ ============================================= ==============================================
+period of clk    909 ps                                        833 ps
+sign-off runs    ``build/signoff/pwt_lane``, ``pwt_engine``    ``build/signoff/pwt_lane_1g2``,
+                                                               ``pwt_engine_1g2``
+constraints      ``constraints/pwt_lane.func.sdc``,            ``constraints/pwt_lane_1g2.func.sdc``,
+                 ``pwt_engine.func.sdc``                       ``pwt_engine_1g2.func.sdc``
+limits           ``signoff/pwt_lane.limits.toml``,             ``signoff/pwt_lane_1g2.limits.toml``,
+                 ``pwt_engine.limits.toml``                    ``pwt_engine_1g2.limits.toml``
+bump points      ``signoff/pwt_engine.common.toml``            ``signoff/pwt_engine_1g2.toml``
+                 (``IR_CONFIG``)                               (``IR_CONFIG_1G2``)
+results          ``build/checks``                              ``build/checks-1g2``
+================ ============================================= ==============================================
+
+``make checks-1g2`` runs ``make checks`` with ``GRADE=1g2`` and these inputs,
+then ``make check-floorplan-spares`` on the grade's layouts. That target holds
+both placed levels to the floorplan and scan targets, with the grade's
+settings read over the base's (``--settings`` twice), and checks with
+``scripts/check_spares.py`` that every spare and revision-ID tie of the
+placement is still there, with its cell, place and orientation, in the final
+layout. Without the grade's layouts every check fails on its missing inputs.
+
 Scan shift
 ----------
 
@@ -129,7 +164,7 @@ its netlist in place of its timing view. Each session of
 ``scripts/flat_timing.tcl`` reads the corner's libraries, both netlists, the
 mode's engine constraints, the engine's parasitics and one parasitics file per
 lane instance (``read_spef -path``). It runs once for each mode (``func``,
-``shift``) at each corner (slow: SS libraries and ``SS.spef``, fast: FF and
+``shift``, from ``--engine-func-sdc`` and ``--engine-shift-sdc``) at each corner (slow: SS libraries and ``SS.spef``, fast: FF and
 ``FF.spef``). The parasitics are read first, so that the constraints see the
 extracted clock tree. With a clock tree, the constraints are read with
 ``clock_tree_built`` set and the clocks propagated.
@@ -147,9 +182,10 @@ corner then showed a hold miss of 17.0 ps from ``le_credit`` and ``mp_valid``
 into the engine's registers, since the reference register lay 70 ps earlier in
 the tree than the engine's own mean.
 
-A session fails on negative setup or hold slack, an unconstrained endpoint, or
-a driver with a load whose net has no parasitics or only part of them (tie
-cells aside). The table gives the worst slack and total negative slack of each
+A functional session whose constraints give ``clk`` another period than
+``--period`` stops the check. A session fails on negative setup or hold
+slack, an unconstrained endpoint, or a driver with a load whose net has no
+parasitics or only part of them (tie cells aside). The table gives the worst slack and total negative slack of each
 side and the worst slack of paths through the lanes' pins, which the levels'
 own sign-off runs only see through budgets.
 
@@ -166,7 +202,7 @@ Clock latency and skew
 ----------------------
 
 ``scripts/flat_timing.py clocks`` sources ``scripts/clock_report.tcl`` in the
-lane alone (its own constraints) and in the flat engine (``func``), at both
+lane alone (its own constraints, ``--lane-func-sdc``) and in the flat engine (``func``), at both
 corners. At every register clock pin it takes the late arrival of the rising
 edge, without memories and clock gates, which are no sinks of the tree. (The
 memories' Liberty marks them as memories, not as macros. The first version
@@ -190,11 +226,22 @@ engine
 all registers of the engine, lanes included  10%           60%
 ============================================ ============= ===============
 
-At 909 ps that is 45 ps of skew within a level, 91 ps across the hierarchy,
-and 273 ps and 545 ps of latency. A register whose clock pin sits on a clock
-port's own net has no tree and fails the check. Before the clock tree is built
-the clocks are ideal, so the check fails with that reason and its figures mean
-nothing.
+The period of ``clk`` is ``--period``, and that of ``ring_clk`` is read from
+the constraints (10 ns in both grades). For ``clk`` the limits come to:
+
+=================================== ========== ==========
+limit                               909 ps     833 ps
+=================================== ========== ==========
+skew within a level (5%)            45.5 ps    41.7 ps
+skew across the hierarchy (10%)     90.9 ps    83.3 ps
+latency of the lane alone (30%)     272.7 ps   249.9 ps
+latency in the engine (60%)         545.4 ps   499.8 ps
+=================================== ========== ==========
+
+The script prints the limits it applied below its table. A register whose
+clock pin sits on a clock port's own net has no tree and fails the check.
+Before the clock tree is built the clocks are ideal, so the check fails with
+that reason and its figures mean nothing.
 
 ::
 
@@ -275,7 +322,10 @@ corner with its default activity, which is more than sign-off's workload
 gives them. Layer resistances are the platform's RC figures at each layer's
 minimum width, in ohms a square (M1 1.27 to M7 0.40); M8 and M9, which the
 platform leaves without one, take M7's. The limit is the engine's share of
-the static drop, 2.0% a rail. The check fails if the taps do not draw six
+the static drop, 2.0% a rail. The constraints (``--sdc``) and the limits of
+both levels are the grade's, and the check fails if any of them gives ``clk``
+another period than ``--period``. The timer's default activity follows the
+clock, so the engine's own cells draw more at 833 ps than at 909 ps. The check fails if the taps do not draw six
 lanes' power to within 0.1%, or if either analysis gives no figure.
 
 ::
@@ -316,13 +366,37 @@ case                            fault                                        exp
                                 budget without a number, or lack a clock
 ``make check-ir-bad``           the engine's layout with lanes that draw     ``FAIL VDD: drop``
                                 three times their power
+``bad_period/``, ``clocks``     a lane whose registers see the clock         ``FAIL lane_slow: clk latency up to
+                                262.4 ps after its pin at SS, inside 30%     262.4 ps over lane alone, above 30% of
+                                of 909 ps and outside 30% of 833 ps          833 ps``, and no failure at 909 ps
+``bad_period/``, ``timing``     a register path in each lane with 50.4 ps    ``FAIL func_slow: setup slack -25.6 ps``,
+                                of setup slack at 909 ps                     and no slack failure at 909 ps
+``bad_period/``, ``clocks``     the lane's constraints of 909 ps with        ``FAIL flat_timing cannot run: lane_slow:
+                                ``--period 833``                             constraints/pwt_lane.func.sdc gives clk
+                                                                             a period of 909 ps``
+``scripts/ir_spread.py``        the lane's limits of 909 ps with             ``FAIL signoff/pwt_lane.limits.toml gives
+                                ``--period 833``                             clk a period of 909 ps``
+``make check-ir-bad-1g2``       the engine's layout with its constraints of  ``FAIL constraints/pwt_engine.func.sdc
+                                909 ps and the limits of 833 ps              gives clk a period of 909 ps``
 =============================== ============================================ ==========================================
 
 The drop check needs the engine's layout, so ``make check-ir-bad`` runs apart
-from ``make check-bad`` and not in continuous integration.
+from ``make check-bad`` and not in continuous integration. The same holds for
+``make check-ir-bad-1g2``.
 
-The reduced engine of ``bad_flat`` leaves most of its inputs unread, so flat
-timing also reports them as unconstrained endpoints.
+The cases that depend on the period run in ``make check-bad-1g2``, which is
+part of continuous integration. The ``bad_period`` case must pass the clock
+check and show no slack failure at 909 ps with the 1.1 GHz constraints, and
+fail both at 833 ps with the 1.2 GHz constraints, so each check is seen to
+take its limit from the period it is given. Its lane's tree is six buffers,
+and the engine's own registers sit behind a tree of the same length, so that
+the skew stays well inside every limit. Its netlists and parasitics are
+written by ``tests/cases/bad_period/make_case.py``. The drop check reads the limits before
+anything else, so its case needs no layout and gives ``none`` for the other
+files.
+
+The reduced engines of ``bad_flat`` and ``bad_period`` leave most of their
+inputs unread, so flat timing also reports them as unconstrained endpoints.
 
 ::
 
@@ -339,7 +413,9 @@ timing also reports them as unconstrained endpoints.
       --slow-libs "$LIB/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
                    $LIB/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz $LIB/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib" \
       --fast-libs "$LIB/asap7sc7p5t_INVBUF_LVT_FF_nldm_220122.lib.gz \
-                   $LIB/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $LIB/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib"
+                   $LIB/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz $LIB/asap7sc7p5t_SEQ_LVT_FF_nldm_220123.lib" \
+      --period 909 --engine-func-sdc constraints/pwt_engine.func.sdc \
+      --engine-shift-sdc constraints/pwt_engine.shift.sdc --lane-func-sdc constraints/pwt_lane.func.sdc
 
     python3 scripts/cell_mix.py --lane-def tests/cases/bad_cell_mix/pwt_lane.def
 
@@ -353,4 +429,7 @@ timing also reports them as unconstrained endpoints.
     python3 scripts/check_sdc_standalone.py tests/cases/bad_sdc/sourced.sdc tests/cases/bad_sdc/no_clock.sdc
 
 The clock check runs with ``clocks`` in place of ``timing`` and the same
-arguments (``--out build/checks/bad_clocks``).
+arguments (``--out build/checks/bad_clocks``). The ``bad_period`` case takes
+the same arguments with its own netlists and parasitics, and at 833 ps
+``--period 833`` with ``constraints/pwt_engine_1g2.func.sdc`` and
+``constraints/pwt_lane_1g2.func.sdc``.

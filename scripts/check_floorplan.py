@@ -2,6 +2,7 @@
 """Holds a placed level and the flow's settings to the floorplan and scan targets.
 
 Usage: check_floorplan.py --level pwt_lane --def build/pwt_lane/place.def [--settings flow/settings/pwt_lane.mk]
+A speed grade's settings follow the base's in a second --settings, and override them.
 Prints one line for each failure and exits 1 if there is any.
 """
 
@@ -172,9 +173,11 @@ def overlap(a, b, margin=0.0):
     return a[0] < b[2] + margin - 1e-6 and b[0] < a[2] + margin - 1e-6 and a[1] < b[3] + margin - 1e-6 and b[1] < a[3] + margin - 1e-6
 
 
-def read_settings(path):
+def read_settings(paths):
     settings = {}
-    if path and os.path.exists(path):
+    for path in paths:
+        if not os.path.exists(path):
+            raise SystemExit(f"check_floorplan: no settings file {path}")
         for line in open(path).read().replace("\\\n", " ").splitlines():
             match = re.match(r"\s*(?:export\s+)?(\w+)\s*:?=\s*(.*)$", line)
             if match:
@@ -190,10 +193,12 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", required=True, choices=["pwt_lane", "pwt_engine"])
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--settings")
+    parser.add_argument("--settings", action="append", default=[])
     args = parser.parse_args()
 
     targets = LANE if args.level == "pwt_lane" else ENGINE
+    if not os.path.exists(args.def_path):
+        raise SystemExit(f"check_floorplan: no DEF {args.def_path}")
     layout = Def(args.def_path)
     sizes, classes = lef_macros()
     settings = read_settings(args.settings)
@@ -392,7 +397,7 @@ def main():
 
     # Spare islands: the island's mix, about 1% of the logic cells, none in a keep-out, and every
     # logic cell near one. At the engine the channels between the lanes are keep-outs.
-    kit = read_settings(os.path.join(os.path.dirname(args.settings or "flow/settings/x.mk"), "kit.mk"))
+    kit = read_settings([os.path.join(os.path.dirname(args.settings[0]) if args.settings else "flow/settings", "kit.mk")])
     mix = sorted(kit.get("SPARE_ISLAND", "").split())
     islands = {}
     for name, c in cells.items():

@@ -74,9 +74,25 @@ def flat(args, mode, corner, clocks=False):
     blocks = []
     for lane in LANES:
         blocks += [lane, corner_files(args.block_spef, corner)]
-    return session(args, f"{mode}_{corner}", "pwt_engine", [args.block_netlist, args.top_netlist],
-                   os.path.join(args.constraints, f"pwt_engine.{mode}.sdc"), corner_files(args.top_spef, corner), blocks,
-                   libraries(args, corner), clocks)
+    sdc = args.engine_func_sdc if mode == "func" else args.engine_shift_sdc
+    figures = session(args, f"{mode}_{corner}", "pwt_engine", [args.block_netlist, args.top_netlist], sdc,
+                      corner_files(args.top_spef, corner), blocks, libraries(args, corner), clocks)
+    if mode == "func":
+        core_period(args, figures, f"{mode}_{corner}", sdc)
+    return figures
+
+
+def core_period(args, figures, name, sdc):
+    """The core clock's period as the timer read it from the constraints, which must be the one asked for."""
+    period = float(value(figures, "period_clk", name))
+    if abs(period - args.period) > 0.01:
+        raise CheckError(f"{name}: {sdc} gives clk a period of {period:g} ps, not the {args.period:g} ps asked for")
+
+
+def period_of(args, figures, clock, name):
+    if clock == "clk":
+        return args.period
+    return float(value(figures, f"period_{clock}", name))
 
 
 def value(figures, key, name):
@@ -131,8 +147,9 @@ def clocks(args):
     lines = []
     order = ["pwt_lane", "pwt_engine"] + LANES + ["all"]
     for corner in CORNERS:
-        lane = session(args, f"lane_{corner}", "pwt_lane", [args.block_netlist], os.path.join(args.constraints, "pwt_lane.func.sdc"),
+        lane = session(args, f"lane_{corner}", "pwt_lane", [args.block_netlist], args.lane_func_sdc,
                        corner_files(args.block_spef, corner), [], libraries(args, corner), True)
+        core_period(args, lane, f"lane_{corner}", args.lane_func_sdc)
         engine = flat(args, "func", corner, clocks=True)
         for name, figures in ((f"lane_{corner}", lane), (f"func_{corner}", engine)):
             untreed = int(value(figures, "clock_untreed", name))
@@ -150,7 +167,7 @@ def clocks(args):
                              f"{spread:7.1f}")
                 if args.stage != "final":
                     continue
-                period = args.periods[clock]
+                period = period_of(args, figures, clock, name)
                 skew_pct = args.flat_skew_pct if group == "all" else args.skew_pct
                 latency_pct = args.latency_pct if alone else args.flat_latency_pct
                 if spread > skew_pct / 100 * period:
@@ -162,6 +179,10 @@ def clocks(args):
     print(f"{'corner':5} {'registers of':12} {'clock':9} {'count':>7} {'min':>8} {'mean':>8} {'max':>8} {'skew':>7}")
     for line in lines:
         print(line)
+    print(f"limits of clk at {args.period:g} ps: skew {args.skew_pct / 100 * args.period:.1f} ps within a level, "
+          f"{args.flat_skew_pct / 100 * args.period:.1f} ps over all registers; latency "
+          f"{args.latency_pct / 100 * args.period:.1f} ps in the lane alone, {args.flat_latency_pct / 100 * args.period:.1f} ps "
+          f"in the engine")
     return failures
 
 
@@ -175,15 +196,19 @@ def main():
     parser.add_argument("--slow-libs", default="")
     parser.add_argument("--fast-libs", default="")
     parser.add_argument("--stage", choices=["final", "placed"], default="final")
+    parser.add_argument("--period", type=float, required=True, help="of the core clock clk, in ps")
+    parser.add_argument("--engine-func-sdc", required=True)
+    parser.add_argument("--engine-shift-sdc", required=True)
+    parser.add_argument("--lane-func-sdc", required=True)
     parser.add_argument("--skew-pct", type=float, default=5.0, help="within a level, in % of the period")
     parser.add_argument("--flat-skew-pct", type=float, default=10.0, help="over all registers of the engine")
     parser.add_argument("--latency-pct", type=float, default=30.0, help="of the lane alone")
     parser.add_argument("--flat-latency-pct", type=float, default=60.0, help="in the engine, lanes included")
-    parser.add_argument("--constraints", default="constraints", help="folder of the levels' SDC files")
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    args.periods = {"clk": 909.0, "ring_clk": 10000.0}
+    if args.period <= 0:
+        raise CheckError(f"a period of {args.period:g} ps")
     os.makedirs(args.out, exist_ok=True)
 
     failures = timing(args) if args.check == "timing" else clocks(args)

@@ -83,6 +83,9 @@ proc figure {name value} {
 foreach line $::early_figures {
   puts $result "flat_timing $line"
 }
+foreach clock [all_clocks] {
+  figure period_[get_name $clock] [get_property $clock period]
+}
 proc number {text} {
   if {![regexp {(-?[0-9]+\.?[0-9]*(?:[eE][-+]?[0-9]+)?)\s*$} [string trim $text] -> value]} {
     error "flat_timing: no number in '$text'"

@@ -16,6 +16,9 @@ corner from its default activity. Layer resistances are the platform's RC figure
 each layer's minimum width, in ohms a square; M8 and M9, which the platform leaves
 without a figure, take M7's.
 
+The limits of both levels and the engine's constraints must give clk the period of
+--period, so that a speed grade is judged on its own files.
+
 Writes OUT/report.txt and exits 1 if a rail's drop exceeds the engine's share, or if any
 step fails or gives no figure.
 """
@@ -135,6 +138,34 @@ def lane_taps(lane_lef, memories, lane_mw, memory_mw, memory_weights):
     return taps
 
 
+def load_config(path, seen=()):
+    """A sign-off configuration with the files it includes, its own settings over theirs."""
+    if path in seen:
+        raise CheckError(f"{path} includes itself")
+    own = tomllib.load(open(path, "rb"))
+    included = own.pop("include", [])
+    merged = {}
+    for name in [included] if isinstance(included, str) else included:
+        merge(merged, load_config(name, seen + (path,)))
+    merge(merged, own)
+    return merged
+
+
+def merge(into, other):
+    for key, item in other.items():
+        if isinstance(item, dict) and isinstance(into.get(key), dict):
+            merge(into[key], item)
+        else:
+            into[key] = item
+
+
+def limits_period(limits, path):
+    periods = [clock.get("period_ns") for clock in limits.get("timing", {}).get("clock", []) if clock.get("name") == "clk"]
+    if len(periods) != 1 or periods[0] is None:
+        raise CheckError(f"{path}: no single period for clk")
+    return periods[0] * 1000
+
+
 def figure(text, pattern, what):
     match = re.search(pattern, text)
     if not match:
@@ -155,6 +186,7 @@ def main():
     parser.add_argument("--lane-limits", required=True, help="the lane's limits, for the memories' IR figures")
     parser.add_argument("--libs", required=True, help="space-separated typical Liberty files")
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--period", type=float, required=True, help="of the core clock clk, in ps")
     parser.add_argument("--rc", required=True, help="the platform's RC figures (setRC.tcl)")
     parser.add_argument("--lane-scale", type=float, default=1.0, help="scales the lane's power (faulty input only)")
     parser.add_argument("--out", required=True)
@@ -162,6 +194,12 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     lines = []
     try:
+        limits = tomllib.load(open(args.limits, "rb"))
+        lane_limits = tomllib.load(open(args.lane_limits, "rb"))
+        for path, content in ((args.limits, limits), (args.lane_limits, lane_limits)):
+            period = limits_period(content, path)
+            if abs(period - args.period) > 0.01:
+                raise CheckError(f"{path} gives clk a period of {period:g} ps, not the {args.period:g} ps asked for")
         report = json.load(open(args.lane_report))
         if report.get("verdict") != "PASS":
             raise CheckError(f"{args.lane_report}: verdict {report.get('verdict')}, not PASS")
@@ -170,11 +208,9 @@ def main():
             raise CheckError(f"{args.lane_report}: no power_mw or macro_power_mw")
         lane_mw = figures["power_mw"] * args.lane_scale
         memory_mw = figures["macro_power_mw"] * args.lane_scale
-        config = tomllib.load(open(args.config, "rb"))
+        config = load_config(args.config)
         sources = config.get("power", {}).get("sources", {})
-        limits = tomllib.load(open(args.limits, "rb"))
         limit_pct = limits.get("limits", {}).get("ir_drop_pct")
-        lane_limits = tomllib.load(open(args.lane_limits, "rb"))
         memory_ir_mw = lane_limits.get("power", {}).get("macro_mw", {})
         if limit_pct is None:
             raise CheckError(f"{args.limits}: no ir_drop_pct")
@@ -240,6 +276,9 @@ def main():
             text = open(log_path).read()
             if run.returncode != 0 or "IR_SPREAD DONE" not in text:
                 raise CheckError(f"the analysis of {net} did not finish (exit {run.returncode}), see {log_path}")
+            period = figure(text, r"IR_SPREAD period_clk ([0-9.eE+-]+)", "period of clk")
+            if abs(period - args.period) > 0.01:
+                raise CheckError(f"{args.sdc} gives clk a period of {period:g} ps, not the {args.period:g} ps asked for")
             drop_pct = figure(text, r"Percentage drop\s*:\s*([0-9.eE+-]+)", f"drop of {net}")
             drop_v = figure(text, r"Worstcase IR drop\s*:\s*([0-9.eE+-]+)", f"worst drop of {net}")
             drawn = figure(text, r"IR_SPREAD taps_w ([0-9.eE+-]+)", f"tap power of {net}")

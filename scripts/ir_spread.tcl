@@ -5,6 +5,7 @@
 foreach lib $::env(IR_LIBS) { read_liberty $lib }
 read_db $::env(IR_ODB)
 read_sdc $::env(IR_SDC)
+puts "IR_SPREAD period_clk [get_property [get_clocks clk] period]"
 source $::env(IR_TAPS)
 
 set net_name $::env(IR_NET)
