@@ -392,6 +392,82 @@ centred
 The figures come from ``scripts/ir_spread.py`` (``make check-ir``), which
 draws each lane's power along its M6 supply straps (``doc/checks.rst``).
 
+Power grid of the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade (833 ps) keeps the outlines, pins, lane places and M6
+reservation of the first implementation, and its grid differs in two
+pitches. At 833 ps the logic draws about 9% more, which takes a lane from the
+89.0 mW that sign-off measured at 909 ps (run ``signoff-1.1-01``) to about
+94.7 mW. Static drop grows linearly with the current, so the lane's 0.94%
+becomes 1.00% to 1.03% against its share of 1.0%, and the engine's 1.86%
+becomes 1.97% to 2.03% against its 2.0%. We size the grade's grid for a lane
+power 1.09 times that of release 1.1, and want the lane at about 0.93% and
+the engine at about 1.90% there, to leave margin for the sign-off.
+
+============================ ========== ========== ================================
+setting                      1.1 GHz    1.2 GHz    what it sets
+============================ ========== ========== ================================
+``LANE_M5_PITCH``            5.4 um     4.8 um     M5 straps of the lane's core
+``ENGINE_LANE_M7_PITCH``     2.7 um     2.16 um    M7 straps over the lanes
+``ENGINE_LANE_M7_OFFSET``    0.65 um    1.876 um   phase of those straps
+============================ ========== ========== ================================
+
+Unset, the settings give the first implementation's grid exactly.
+
+In the lane the worst point is a cell at the end of a row beside a memory
+halo, whose rails run up to 4.5 um to the next M5 strap. M5 straps every
+4.8 um shorten those runs. At 4.32 um and closer the worst point moves to the
+``u_stage`` memory (0.71%), which the memories' own M5 straps feed, so a
+denser lane grid gains nothing more there. The M6 straps cannot move, since
+the reservation takes the rest of each M6 period.
+
+The engine's M8 and M9 straps are already at their widest and closest pitch,
+and M9 carries the bumps, so the engine's margin comes from M7 over the
+lanes. At 2.16 um every lane's M6 supply straps get 23% more V6 arrays
+(23,306 against 19,010 arrays of 28 cuts, at the kit's 0.078 um cut pitch),
+and the M7 straps 22% more V7 arrays onto M8. Over the lanes M7 carries only
+the ``clk`` wire from the south-edge pin, on the track at x = 297.04 um over
+``u_lane_yneg``. The offset of 1.876 um puts that track in the middle of the
+0.536 um gap between a VSS and a VDD strap, as 0.65 um put it in the 0.806 um
+gap at 2.7 um. Narrow M8 straps do not fit: next to a 2.0 um strap, any M8
+shape running parallel for 1.8 um or more needs 1.0 um of spacing, which is
+the whole gap between the two rails' straps.
+
+The engine's sign-off takes each lane's power on the lane instance, and its
+largest currents then run near the middle of each lane (about x = 93 um in
+the lane). Its figure therefore follows the distance from there to the
+nearest M7 strap of each rail, 0.66 um for VDD at 2.7 um and 0.52 um at
+2.16 um, more than the density of the grid. The project's own check draws
+the lanes' power along their M6 straps and reads about half as much, so the
+sign-off's analysis is the one that sets the pitch. Figures at 1.09 times
+the lane power are from run ``grid-1g2-01``, VDD / VSS:
+
+============================== ============== ============== ==============
+grid                           lane           engine         engine, own
+                                                             check
+============================== ============== ============== ==============
+1.1 GHz, sign-off at 1.00      0.94% / 0.92%  1.86% / 1.53%  --
+1.1 GHz                        1.03% / 1.00%  2.03% / 1.67%  0.80% / 1.01%
+lane M5 at 4.8 um, engine M7   0.80% / 0.75%  1.87% / 1.31%  0.79% / 0.94%
+at 2.16 um
+lane M5 at 4.32 um             0.71% / 0.75%  --             --
+engine M7 at 1.8 um            --             1.77% / 1.20%  --
+============================== ============== ============== ==============
+
+The denser straps cost routing on M5 in the lane and on M7 over the lanes,
+where the engine routes no signal but ``clk``. M7 over the spine is
+unchanged (24.6% of its tracks).
+
+=================================== ========== ========== ==========
+share of track length under straps  1.1 GHz    1.2 GHz    next step
+=================================== ========== ========== ==========
+M5 in the lane's core               11.8%      12.9%      13.8% at
+                                                          4.32 um
+M7 over the lanes                   51.3%      63.7%      76.8% at
+                                                          1.8 um
+=================================== ========== ========== ==========
+
 Engine clocking
 ~~~~~~~~~~~~~~~
 

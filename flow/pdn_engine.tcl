@@ -6,6 +6,14 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -power VDD -ground VSS
 
+# A speed grade may draw the M7 straps over the lanes denser; unset, the grid is the first implementation's
+proc grid_setting {name default} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    return $::env($name)
+  }
+  return $default
+}
+
 set core_y [lindex $core_area 1]
 set m6_width 0.288
 set m6_offset [expr {fmod($m6_vdd_centre - $m6_width / 2 - $core_y + 10 * $m6_period, $m6_period)}]
@@ -30,11 +38,14 @@ add_pdn_connect -grid engine -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid engine -layers {M7 M8}
 add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Lanes: their M6 straps are their supply pins, reached from the M7 straps above. No engine signal
-# crosses a lane on M7, so over the lanes, where the power density is highest, M7 runs at half the
-# engine's pitch.
+# Lanes: their M6 straps are their supply pins, reached from the M7 straps above. The only engine
+# signal on M7 over a lane is clk from the south pin, in a gap between two straps, so over the lanes,
+# where the power density is highest, M7 runs at half the engine's pitch or closer.
+set lane_m7_pitch [grid_setting ENGINE_LANE_M7_PITCH 2.7]
+set lane_m7_offset [grid_setting ENGINE_LANE_M7_OFFSET 0.65]
+set lane_m7_spacing [expr {$lane_m7_pitch / 2 - 0.544}]
 define_pdn_grid -name lanes -macro -cells pwt_lane -halo {0.5 0.5 0.5 0.5} -grid_over_boundary
-add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.806 -pitch 2.7 -offset 0.65
+add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing $lane_m7_spacing -pitch $lane_m7_pitch -offset $lane_m7_offset
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid lanes -layers {M7 M8}
 

@@ -84,3 +84,6 @@ revisions eco1, eco2 and eco3 from the RTL on a fresh clone of its parent,
 with the same layouts, and signed all seven configurations off under the
 release bars; its record is ``release-1.1.rst``, with copies of its hand-off
 manifests in ``release-1.1/``.
+
+``grid-1g2-01.rst`` records the trials of the 1.2 GHz grade's power grid on
+the release 1.1 layouts.
