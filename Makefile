@@ -49,6 +49,8 @@ help:
 	@echo "                                     target of the grade is named after its configuration (pwt_lane_1g2.place)"
 	@echo "make pwt_lane.bank-loops             the banks' read-add-write loops of the routed lane, cells and wires apart"
 	@echo "make checks-1g2                      the project's checks on the 1.2 GHz grade's sign-off data and placed levels"
+	@echo "make signoff-1g2                     the grade's layouts, both its sign-offs and make checks-1g2"
+	@echo "make handoff-1g2                     hand-off views of the grade in build/handoff/1g2"
 	@echo "make check-bad-1g2                   the checks that take the period must fail the case of tests/cases/bad_period at 833 ps"
 	@echo "make pwt_lane.gds | pwt_engine.gds   one level to its GDS, with every stage before"
 	@echo "make layouts                         both levels to GDS and their views"
@@ -58,7 +60,7 @@ help:
 	@echo "make pwt_lane.handoff                one level of it, as is pwt_engine.handoff; HANDOFF_LANE_SIGNOFF=DIR"
 	@echo "                                     (HANDOFF_ENGINE_SIGNOFF) takes the SPEF from another sign-off output"
 	@echo "make route-pictures                  pictures of both routed levels"
-	@echo "make signoff                         every level and revision from the RTL, the sign-off of all seven"
+	@echo "make signoff                         every level, revision and grade from the RTL, the sign-off of all nine"
 	@echo "                                     configurations and the project's checks; SIGNOFF_FLAGS=--release for"
 	@echo "                                     a release (or --record), SIGNOFF_PARALLEL=2 SIGNOFF_THREADS=7 side by side"
 	@echo "make eco1, make eco2                 the late-change revisions of the routed levels"
@@ -396,19 +398,21 @@ $(eval $(call engine_pins,$(ENGINE)/final.def,$(ENGINE_VIEWS)))
 # fails while its configuration has no whole sign-off run; the flow's final.spef is not delivered.
 HANDOFF := build/handoff
 SIGNOFF_RUNS ?= build/signoff
-HANDOFF_LANE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane
-HANDOFF_ENGINE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine
+HANDOFF_LANE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_lane$(GRADE_SUFFIX)
+HANDOFF_ENGINE_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine$(GRADE_SUFFIX)
+# The 1.2 GHz grade is handed off as a revision of its own, in build/handoff/1g2
+HANDOFF_REVISION := $(if $(GRADE),$(GRADE),base)
 HANDOFF_LEVEL = python3 flow/handoff.py --out $(HANDOFF)
 
 handoff: layouts
 	@$(MAKE) --no-print-directory pwt_lane.handoff pwt_engine.handoff
 
 pwt_lane.handoff: $(LANE)/final.gds $(LANE_VIEWS)/pwt_lane.lef
-	@$(HANDOFF_LEVEL) --revision base --level pwt_lane --gds $(LANE)/final.gds --netlist $(LANE)/final.v \
+	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_lane --gds $(LANE)/final.gds --netlist $(LANE)/final.v \
 	  --layout $(LANE) --views $(LANE_VIEWS) --signoff $(HANDOFF_LANE_SIGNOFF)
 
 pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
-	@$(HANDOFF_LEVEL) --revision base --level pwt_engine --gds $(ENGINE)/final.gds --netlist $(ENGINE)/final.v \
+	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_engine --gds $(ENGINE)/final.gds --netlist $(ENGINE)/final.v \
 	  --layout $(ENGINE) --views $(ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_SIGNOFF)
 
 # Pictures of both routed levels
@@ -425,8 +429,8 @@ layouts:
 	@$(MAKE) --no-print-directory pwt_lane.gds pwt_lane.views
 	@$(MAKE) --no-print-directory pwt_engine.gds pwt_engine.views
 
-# Every level and revision from the RTL, then the sign-off of all seven configurations, then the project's
-# own checks on each revision's sign-off data (final netlists and parasitics).
+# Every level, revision and grade from the RTL, then the sign-off of all nine configurations, then the
+# project's own checks on each revision's and grade's sign-off data (final netlists and parasitics).
 # SIGNOFF_FLAGS passes options to every configuration's run, such as --release for a release or --record.
 # SIGNOFF_PARALLEL runs that many configurations side by side once every layout is built, each at
 # SIGNOFF_THREADS threads; the layouts keep THREADS, so they are the same as at any other SIGNOFF_PARALLEL.
@@ -438,7 +442,8 @@ SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
 ECO_SIGNOFF := pwt_lane_eco1 pwt_lane_eco3 pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3
-SIGNOFF_ALL := pwt_lane pwt_lane_eco1 pwt_lane_eco3 pwt_engine pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3
+GRADE_SIGNOFF := pwt_lane_1g2 pwt_engine_1g2
+SIGNOFF_ALL := pwt_lane pwt_lane_eco1 pwt_lane_eco3 pwt_engine pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3 $(GRADE_SIGNOFF)
 SIGNOFF_PARALLEL_FLAGS = --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target SIGNOFF_ORDERED=1
 signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
@@ -446,22 +451,32 @@ ifeq ($(SIGNOFF_ORDERED),1)
 signoff-run-pwt_engine: signoff-run-pwt_lane
 signoff-run-pwt_engine_eco1 signoff-run-pwt_engine_eco2: signoff-run-pwt_lane_eco1
 signoff-run-pwt_engine_eco3: signoff-run-pwt_lane_eco3
+signoff-run-pwt_engine_1g2: signoff-run-pwt_lane_1g2
 endif
 signoff: layouts
 	@$(MAKE) --no-print-directory eco-revisions
+	@$(MAKE) --no-print-directory layouts-1g2
 	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(SIGNOFF_ALL))
-	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3
+	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3 checks-1g2
+
+# The 1.2 GHz grade alone: its layouts, its two sign-offs, the lane's first, and its checks
+.PHONY: signoff-1g2
+signoff-1g2: layouts-1g2
+	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(GRADE_SIGNOFF))
+	@$(MAKE) --no-print-directory checks-1g2
 
 # ---------------------------------------------------------------- the 1.2 GHz grade
 
 # Every target of a level, for the grade: make pwt_engine_1g2.gds, make pwt_lane_1g2.views
-.PHONY: layouts-1g2
+.PHONY: layouts-1g2 handoff-1g2
 pwt_lane_1g2.%:
 	@$(MAKE) --no-print-directory GRADE=1g2 pwt_lane.$*
 pwt_engine_1g2.%:
 	@$(MAKE) --no-print-directory GRADE=1g2 pwt_engine.$*
 layouts-1g2:
 	@$(MAKE) --no-print-directory GRADE=1g2 layouts
+handoff-1g2:
+	@$(MAKE) --no-print-directory GRADE=1g2 handoff
 
 # The engine's shared sign-off settings with the grade's functional constraints
 signoff/pwt_engine_1g2.common.toml: signoff/pwt_engine.common.toml
