@@ -408,7 +408,7 @@ the engine at about 1.90% there, to leave margin for the sign-off.
 ============================ ========== ========== ================================
 setting                      1.1 GHz    1.2 GHz    what it sets
 ============================ ========== ========== ================================
-``LANE_M5_PITCH``            5.4 um     4.8 um     M5 straps of the lane's core
+``LANE_M5_PITCH``            5.4 um     4.32 um    M5 straps of the lane's core
 ``ENGINE_LANE_M7_PITCH``     2.7 um     2.16 um    M7 straps over the lanes
 ``ENGINE_LANE_M7_OFFSET``    0.65 um    1.876 um   phase of those straps
 ============================ ========== ========== ================================
@@ -421,6 +421,14 @@ halo, whose rails run up to 4.5 um to the next M5 strap. M5 straps every
 ``u_stage`` memory (0.71%), which the memories' own M5 straps feed, so a
 denser lane grid gains nothing more there. The M6 straps cannot move, since
 the reservation takes the rest of each M6 period.
+
+The grade takes 4.32 um, for two reasons. The first lane of the grade
+(``lane-1g2-01``, on the 1.1 GHz grid) read 1.09% at sign-off at 1.06 times
+the power, where these trials gave 1.03% at 1.09 times, so the trials read
+the lane about 8% low, and 4.8 um would have left about 0.84%. And at
+4.8 um the global route of the grade's lane left two buses of ``u_bank2``
+without a free M6 track over ``u_bank0`` (six edges), while at 4.32 um it had
+a free track on every edge (``lane-1g2-02``).
 
 The engine's M8 and M9 straps are already at their widest and closest pitch,
 and M9 carries the bumps, so the engine's margin comes from M7 over the
@@ -462,8 +470,8 @@ unchanged (24.6% of its tracks).
 =================================== ========== ========== ==========
 share of track length under straps  1.1 GHz    1.2 GHz    next step
 =================================== ========== ========== ==========
-M5 in the lane's core               11.8%      12.9%      13.8% at
-                                                          4.32 um
+M5 in the lane's core               11.8%      13.8%      15.2% at
+                                                          3.6 um
 M7 over the lanes                   51.3%      63.7%      76.8% at
                                                           1.8 um
 =================================== ========== ========== ==========

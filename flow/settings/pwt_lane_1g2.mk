@@ -9,7 +9,7 @@ LANE_SDC := constraints/pwt_lane_1g2.func.sdc
 export LANE_OUTLINE := 185.76 123.93
 LANE_FLOORPLAN_SETTINGS += $(LANE_OUTLINE)
 
-# Grid: M5 straps at 4.8 um instead of 5.4 um, so that the lane keeps within its 1.0% share of the drop at
-# the grade's power (floorplan document, power grid of the 1.2 GHz grade)
-export LANE_M5_PITCH := 4.8
+# Grid: M5 straps at 4.32 um instead of 5.4 um, so that the lane keeps within its 1.0% share of the drop at
+# the grade's power with margin (floorplan document, power grid of the 1.2 GHz grade)
+export LANE_M5_PITCH := 4.32
 LANE_FLOORPLAN_SETTINGS += $(LANE_M5_PITCH)
