@@ -204,9 +204,12 @@ applied. ``known`` is the NOR of ``address[7:3]``, which the registers'
 inverted outputs give with two NAND2, a NOR2 and an AND2. With the AO21 that
 ORs the term in, that is five gates, all from the spare island nearest to
 the two registers. ``flow/eco3_map.py`` finds the registers, nets and island
-in the routed DEF and writes the edits; it also moves every version bit that
-changes (bit 0, from 2 to 3) from its tie cell to the other cell of the pair,
-in the lane and in the engine.
+in the routed DEF and writes the edits. For every version bit that changes
+(bit 0, from 2 to 3) it also moves the bit's loads to the net of the other
+cell of its tie pair, in the lane and in the engine. Both ties keep a net,
+because a tie on no net is written in the netlist like fill, and the
+sign-off's netlist comparison then counts it as a removed cell
+(``runs/eco3-02.rst``).
 
 ``flow/metal_eco.tcl`` then works in a scratch session read from the routed
 DEF. After the edits, every net that they leave alone is turned into special
@@ -214,14 +217,18 @@ wiring with exactly its shapes, so the router can neither move nor reroute
 it. A net that only gains pins (an address register's output, say) keeps its
 wires too: its new pins and the old pin nearest to them form a branch net,
 which is routed on its own and later joined to it. Nets that lose pins (the
-islands' tie nets, the old D net, the version bit) and the new nets are
-routed anew. Everything is routed on M2 and M3 only. If the router finds a
-pin shut in, or a branch keeps violations that it can't mend among the held
-wires, the session starts again with that anchor avoided.
+islands' tie nets, the old D net, the version bit's old net) and the new nets
+are routed anew. Everything is routed on M2 and M3 only. If the router finds a
+pin shut in, or a branch keeps violations with other nets that it can't mend
+among the held wires, the session starts again with that anchor avoided.
+Violations between a branch and its own net are left to the check of the
+spliced layout, since the two become one net. A net with every anchor avoided
+stops the session, because routed anew it would lose its old wires.
 ``flow/def_splice.py`` puts the changed nets' records from the scratch DEF
 into the routed DEF and adds each branch to its net, and
 ``flow/metal_finish.tcl`` reads the result, checks it with the router's own
 rule check, and writes the database, netlist, parasitics and timing reports.
 ``flow/def_compare.py`` must then find the components, pins and special nets
 unchanged and no net changed but the edited ones, and ``flow/gds_layers.py``
-lists the GDS layers that differ from eco2's.
+lists the GDS layers that differ from eco2's: M2, M3, V1 and V2 in both levels
+(``runs/eco3-02.rst``).

@@ -12,7 +12,8 @@ applied. known is the NOR of address[7:3], taken from the registers' inverted ou
 
     known = AND2(NOR2(NAND2(a7n, a6n), NAND2(a5n, a4n)), a3n)
 
-Five spare gates of one island make it. The version moves each changed bit to the other tie of its pair.
+Five spare gates of one island make it. The version moves the loads of each changed bit to the other tie of
+its pair.
 Writes the edits as commands of flow/metal_eco.tcl.
 """
 
@@ -88,13 +89,19 @@ def main():
         wanted = "high" if (args.version >> bit) & 1 else "low"
         if loaded[0] == wanted:
             continue
+        # The loads move to the other tie's net. Each tie keeps a net of its own, because a tie left with
+        # no connection reads as a cell without function in the written netlist.
         source, target = pair[loaded[0]], pair[wanted]
         source_pin, target_pin = ("H", "L") if loaded[0] == "high" else ("L", "H")
         bit_net = pin_net[(source, source_pin)]
-        edits.append(f"eco_disconnect {braced(source)} {source_pin}")
-        edits.append(f"eco_disconnect {braced(target)} {target_pin}")
-        edits.append(f"eco_connect {braced(target)} {target_pin} {braced(bit_net)}")
-        report.append(f"version bit {bit}: {bit_net} from {source} to {target}")
+        target_net = pin_net.get((target, target_pin))
+        if target_net is None:
+            raise SystemExit(f"eco3_map: {target}/{target_pin} is on no net")
+        loads = [pin for pin in net_pins[bit_net] if pin != (source, source_pin)]
+        for component, pin in loads:
+            edits.append(f"eco_disconnect {braced(component)} {pin}")
+            edits.append(f"eco_connect {braced(component)} {pin} {braced(target_net)}")
+        report.append(f"version bit {bit}: {len(loads)} loads from {bit_net} ({source}) to {target_net} ({target})")
     report.insert(0, f"version {old_version} to {args.version}")
 
     if args.level == "pwt_lane":

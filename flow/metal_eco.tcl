@@ -107,7 +107,7 @@ foreach name [dict keys $changed] {
     }
   }
   if {$anchor eq ""} {
-    continue
+    error "metal_eco: every pin of $name is avoided, so no branch can grow it, and routed anew it would lose its wires"
   }
   set branch [odb::dbNet_create $block "${name}__branch"]
   foreach pin [concat [list $anchor] $added] {
@@ -184,8 +184,9 @@ global_route -verbose
 lassign [split $::env(ECO_LAYERS) -] bottom top
 detailed_route -bottom_routing_layer $bottom -top_routing_layer $top -output_drc $::env(REPORTS)/metal_eco_drc.rpt -verbose 1
 
-# Violations left on the changed nets, but for a branch touching its own net, which they become again.
-# A branch in one of them names its anchor, which the next try avoids.
+# Violations left on the changed nets, but for those between a branch and its own net, which become one
+# net again (the spliced layout is checked whole). A branch in one of them names its anchor, which the
+# next try avoids.
 set left 0
 set blamed {}
 set file [open $::env(REPORTS)/metal_eco_drc.rpt]
@@ -197,7 +198,7 @@ foreach violation [regexp -all -inline {violation type: [^\n]*\n\s*srcs: [^\n]*}
   if {![llength $ours]} {
     continue
   }
-  if {[llength $nets] == 2 && [string match "*Short*" $violation] &&
+  if {[llength $nets] == 2 &&
       ([lindex $nets 0] eq "[lindex $nets 1]__branch" || [lindex $nets 1] eq "[lindex $nets 0]__branch")} {
     continue
   }

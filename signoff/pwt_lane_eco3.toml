@@ -8,13 +8,13 @@ def = "build/eco/eco3/pwt_lane/final.def"
 gds = "build/eco/eco3/pwt_lane/final.gds"
 
 # The change is made from spare gates and revision-ID ties of the routed lane of eco1 (the lane of
-# eco2), in metal and via layers only: the cells, their places and the fill stay, and so do V4 and
-# every layer above. The changed nets are routed on M2 and M3; one of them, routed anew, had wire on M4
-# before. M1 holds the vias down to the cells' pins, although its mask does not change (runs/eco3-01.rst).
+# eco2), in metal and via layers only: the cells, their places and the fill stay, and so do V3 and
+# every layer above. The changed nets are routed on M2 and M3, and a net that gains pins keeps its
+# wires. M1 holds the vias down to the cells' pins, although its mask does not change (runs/eco3-02.rst).
 [frozen]
 start = "build/eco/eco1/pwt_lane/final.def"
 keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 reason = "late change 3 is a metal-only change: spare gates take the refusal term and each changed version bit moves to the other tie of its pair"
 
 [[goal]]
