@@ -228,8 +228,14 @@ check-bad-1g2:
 	  --libs none --sdc constraints/pwt_engine_1g2.func.sdc --period 833 --rc none --out $(CHECKS)/period_ir > $(CHECKS)/period_ir.txt
 	@grep -q "FAIL signoff/pwt_lane.limits.toml gives clk a period of 909 ps, not the 833 ps" $(CHECKS)/period_ir.txt \
 	  || { echo "ir_spread took the lane's limits of 909 ps"; exit 1; }
+	@! python3 scripts/ir_spread.py --odb none --engine-def none --lane-def none --lane-lef none --memory-lefs none \
+	  --lane-report tests/cases/bad_lane_report/report.json --config none --limits signoff/pwt_engine_1g2.limits.toml \
+	  --lane-limits signoff/pwt_lane_1g2.limits.toml --libs none --sdc constraints/pwt_engine_1g2.func.sdc --period 833 \
+	  --rc none --out $(CHECKS)/lane_report_ir > $(CHECKS)/lane_report_ir.txt
+	@grep -q "verdict OPEN and power check fail, not a whole run whose power check passed" $(CHECKS)/lane_report_ir.txt \
+	  || { echo "ir_spread took a lane run whose power check failed"; exit 1; }
 	@echo "check-bad-1g2: the clock check and flat timing pass the case at 909 ps and fail it at 833 ps, and both they"
-	@echo "  and the drop check refuse files of 909 ps at 833 ps"
+	@echo "  and the drop check refuse files of 909 ps at 833 ps; the drop check refuses a lane run whose power failed"
 
 # The drop check on the layout at 833 ps, with the grade's limits and the constraints of 909 ps
 check-ir-bad-1g2:

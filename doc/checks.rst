@@ -325,8 +325,13 @@ platform leaves without one, take M7's. The limit is the engine's share of
 the static drop, 2.0% a rail. The constraints (``--sdc``) and the limits of
 both levels are the grade's, and the check fails if any of them gives ``clk``
 another period than ``--period``. The timer's default activity follows the
-clock, so the engine's own cells draw more at 833 ps than at 909 ps. The check fails if the taps do not draw six
-lanes' power to within 0.1%, or if either analysis gives no figure.
+clock, so the engine's own cells draw more at 833 ps than at 909 ps. The
+lane's power comes from a whole sign-off run of the lane whose power check
+passed. Its verdict may be OPEN, as the 1.2 GHz grade's lane is on its
+pending items (a note then says so), but not FAIL or PARTIAL
+(``tests/cases/bad_lane_report``, in ``make check-bad-1g2``). The check fails
+if the taps do not draw six lanes' power to within 0.1%, or if either
+analysis gives no figure.
 
 ::
 

@@ -201,8 +201,14 @@ def main():
             if abs(period - args.period) > 0.01:
                 raise CheckError(f"{path} gives clk a period of {period:g} ps, not the {args.period:g} ps asked for")
         report = json.load(open(args.lane_report))
-        if report.get("verdict") != "PASS":
-            raise CheckError(f"{args.lane_report}: verdict {report.get('verdict')}, not PASS")
+        # A lane whose only open items are on the pending list (verdict OPEN) still has a signed-off power
+        verdict = report.get("verdict")
+        power_status = report.get("checks", {}).get("power", {}).get("status")
+        if verdict not in ("PASS", "OPEN") or power_status != "pass":
+            raise CheckError(f"{args.lane_report}: verdict {verdict} and power check {power_status}, "
+                             f"not a whole run whose power check passed")
+        if verdict == "OPEN":
+            lines.append(f"note: the lane's run is OPEN on its pending items; its power check passed")
         figures = report.get("figures", {})
         if "power_mw" not in figures or "macro_power_mw" not in figures:
             raise CheckError(f"{args.lane_report}: no power_mw or macro_power_mw")

@@ -14,3 +14,9 @@ ENGINE_FLOORPLAN_SETTINGS += $(ENGINE_OUTLINE) $(ENGINE_LANE_PLACES)
 export ENGINE_LANE_M7_PITCH := 2.16
 export ENGINE_LANE_M7_OFFSET := 1.876
 ENGINE_FLOORPLAN_SETTINGS += $(ENGINE_LANE_M7_PITCH) $(ENGINE_LANE_M7_OFFSET)
+
+# Hold: at FF the sign-off read the grade's engine 9.8 ps below the flow (+2.1 against +11.9 ps in
+# engine-1g2-02, against 6.2 ps in release 1.1), on the broadcast into a lane, so the flow keeps 16 ps
+# for at least 5 ps at sign-off
+ENGINE_HOLD_MARGIN := 16
+ENGINE_HOLD_SETTINGS := $(ENGINE_HOLD_MARGIN) $(ENGINE_SETUP_MARGIN)
