@@ -62,6 +62,25 @@ eco3-01     late change,      +2.4   0     +9.1  --       0     185.8 x 123.9 me
             both levels                                                       version bit 0; M2 to M4 and
                                                                               V1 to V3 changed;
                                                                               ``eco3-01-diff.png``
+eco3-02     late change,      +2.4   0     +9.1  --       0     185.8 x 123.9 eco3 again: the D net of
+            both levels                                                       ``cfg_error`` grows by a
+                                                                              branch, each version tie
+                                                                              keeps a net; M2, M3, V1
+                                                                              and V2 changed;
+                                                                              ``eco3-02-diff.png``
+lane-1g2-01 routed            +22.7  0     +9.0  0        0     185.8 x 123.9 1.2 GHz grade: synthesis at
+                                                                              833 ps, 1.1 GHz outline and
+                                                                              grid; drop 1.09% at sign-off
+engine-1g2- routed            +27.5  0     +11.9 2        0     594.0 x 282.7 1.2 GHz grade around
+01                                                                            lane-1g2-01, not signed off
+lane-1g2-02 routed            +32.6  0     +9.1  6        0     185.8 x 123.9 M5 straps at 4.32 um;
+                                                                              ``lane-1g2-02-route.png``
+engine-1g2- routed            +27.4  0     +11.9 3        0     594.0 x 282.7 M7 over the lanes at
+02                                                                            2.16 um; hold +2.1 ps at
+                                                                              sign-off;
+                                                                              ``engine-1g2-02-route.png``
+engine-1g2- routed            +24.5  0     +16.0 6        0     594.0 x 282.7 hold margin 16 ps, 23,728
+03                                                                            cells
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
@@ -86,4 +105,5 @@ release bars; its record is ``release-1.1.rst``, with copies of its hand-off
 manifests in ``release-1.1/``.
 
 ``grid-1g2-01.rst`` records the trials of the 1.2 GHz grade's power grid on
-the release 1.1 layouts.
+the release 1.1 layouts, and ``signoff-1g2-01.rst`` the sign-off runs of the
+grade.
