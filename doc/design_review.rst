@@ -112,3 +112,36 @@ R17   moderate  The base, eco1 and eco2 read one version   Each patch sets the v
                                                                                                         (``make bench-version-bad``
                                                                                                         fails on a wrong one)
 ===== ========= ========================================== ============================================ ===============================
+
+Review of the plan for the 1.2 GHz grade
+----------------------------------------
+
+The plan for a 1.2 GHz grade of the same RTL in the same outlines was read
+the same way before its layouts were made.
+
+===== ========= ========================================== ============================================ ===============================
+id    severity  failing case                               fix                                          covered by
+===== ========= ========================================== ============================================ ===============================
+R18   serious   Logic power rises about 9% at 833 ps, so   Denser lower straps in the lane (M5 at       trials of run ``grid-1g2-01``;
+                the lane's drop reaches its 1.0% and the   4.32 um instead of 5.4 um, the M6            the sign-off's drop on both
+                engine's its 2.0%, and the engine's M8 and reservation kept) and denser M7 over the    levels of the grade
+                M9 cannot grow                             lanes (2.16 um instead of 2.7 um, with more  (``signoff-1g2-01``) and the
+                                                           V6 and V7 arrays); narrow M8 straps do not   own drop check in ``make
+                                                           fit beside the 2.0 um ones.                  checks-1g2``
+R19   serious   No buffer fits on the clock pin's M7 run,  The run stays unbuffered; the checks take    ``make check-bad-1g2`` (the
+                the lane alone has about 14 ps of latency  the period as an input and keep the shares   clock check passes a case at
+                to spare, and the clock check has 909 ps   of the period as limits (41.7 and 83.3 ps    909 ps and fails it at 833 ps);
+                built in                                   skew, 250 and 500 ps latency); no useful     ``make checks-1g2`` on the
+                                                           skew is spent.                               grade's sign-off data
+R20   serious   The bank loops of ``u_bank2`` and          The four loops were timed on the 1.1 GHz     ``make pwt_lane.bank-loops``;
+                ``u_bank3`` carry 53 um of wire and must   lane with cells and wires apart: the wires   the table of ``lane-1g2-01``
+                find about 45 ps                           take 7 to 13 ps, and the loops missed by     with the loops before and after
+                                                           23 to 31 ps on cell delay. Synthesis at      (slack +24.5 to +47.1 ps on
+                                                           833 ps closes them without a floorplan       the grade's lane)
+                                                           change.
+R21   moderate  The floorplan derives the outline from the The grade's floorplans take the outline and  the floorplan check on the
+                netlist, so a faster synthesis moves it    the lanes' places as inputs; synthesis at    grade (``make checks-1g2``); the
+                                                           833 ps fits at 46.3% and is kept.            1.1 GHz floorplans, final DEF
+                                                                                                        and GDS rebuilt unchanged
+                                                                                                        (``lane-1g2-01``)
+===== ========= ========================================== ============================================ ===============================
