@@ -203,6 +203,14 @@ no exception. ``scan_en`` and ``test_mode`` change only while the clocks stand
 still between shift and capture, so each mode holds them at its value by case
 analysis: 0 in ``func``, 1 in ``shift``.
 
+At 833 ps (the 1.2 GHz grade) the same boundary path leaves 806 ps after
+the setup uncertainty, and the 189 ps outside and 70 ps inside stay, so
+547 ps are spare. The grade gives 410 ps to the outside and 396 ps to the
+lane. In run ``lane-1g2-01`` the worst output then kept +179 ps
+(``cfg_rdata[7]``) and every input met its budget. ``constraints/pwt_lane_1g2.func.sdc``
+and the grade's sign-off configuration carry 410 ps, with the same minimums,
+driver and load.
+
 Clock tree
 ~~~~~~~~~~
 

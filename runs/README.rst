@@ -81,6 +81,8 @@ engine-1g2- routed            +27.4  0     +11.9 3        0     594.0 x 282.7 M7
                                                                               ``engine-1g2-02-route.png``
 engine-1g2- routed            +24.5  0     +16.0 6        0     594.0 x 282.7 hold margin 16 ps, 23,728
 03                                                                            cells
+engine-1g2- routed            +21.4  0     +24.1 4        0     594.0 x 282.7 hold margin 24 ps, 27,672
+04                                                                            cells
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the

@@ -24,5 +24,11 @@ hold, routed, fast (flow)           +11.9 ps         +16.0 ps
 router violations                   0                0
 =================================== ================ ================
 
-The 1,160 extra cells are hold buffers; the engine stays under its ceiling of
-30,000 cells. Its sign-off is the engine's second run in ``signoff-1g2-01``.
+The 1,160 extra cells are hold buffers. At sign-off (the engine's second run
+in ``signoff-1g2-01``) hold at FF was +4.7 ps, now between two broadcast
+columns (``u_broadcast.g_column[1].beat[128]`` into ``g_column[2]``), 11.3 ps
+below the flow. A timing session of this layout in the layout tool gave
+that path +19.1 ps with the flow's own extraction and +4.6 ps with the
+sign-off's FF parasitics: the capture register's clock, behind the column's
+clock gate, arrives 11 ps later with the sign-off's. ``engine-1g2-04`` keeps
+24 ps of margin.

@@ -71,3 +71,16 @@ The first sign-off of this layout (``signoff-1g2-01``): timing, clocks and
 electrical pass (setup +27.3 ps, hold +7.6 ps at FF), but the static drop
 on VDD is 1.09% against the lane's 1.0%, at the memory clock buffer beside
 ``u_bank3``, at 94.7 mW. The denser grid is ``lane-1g2-02``.
+
+The 1.1 GHz grade unchanged
+---------------------------
+
+The grade's changes to the floorplan and grid scripts rerun the 1.1 GHz
+floorplans (their stamps hash the scripts). ``make layouts`` after commits
+``7350dc2`` and ``30f60bd`` rebuilt both floorplans at 8 threads, byte for byte
+the same DEF and database as before, so no later stage ran, and the final
+DEF and GDS of both levels stayed those of the build that release 1.1
+reproduced (the GDS compared apart from the dates in its headers)::
+
+  77ca967a7508ad0ac9e5c2bd5a1bb48fcb8996dc6ee57a288206d276c99f2c00  build/pwt_lane/final.def
+  c8afe33c12404b3ae0f9b58237d31185d9b651cef286e964646c418a7ff2e4fa  build/pwt_engine/final.def

@@ -15,8 +15,10 @@ export ENGINE_LANE_M7_PITCH := 2.16
 export ENGINE_LANE_M7_OFFSET := 1.876
 ENGINE_FLOORPLAN_SETTINGS += $(ENGINE_LANE_M7_PITCH) $(ENGINE_LANE_M7_OFFSET)
 
-# Hold: at FF the sign-off read the grade's engine 9.8 ps below the flow (+2.1 against +11.9 ps in
-# engine-1g2-02, against 6.2 ps in release 1.1), on the broadcast into a lane, so the flow keeps 16 ps
-# for at least 5 ps at sign-off
-ENGINE_HOLD_MARGIN := 16
+# Hold: at FF the sign-off reads the grade's engine well below the flow: 9.8 ps on engine-1g2-02 (+2.1
+# against +11.9 ps, into a lane) and 11.3 ps on engine-1g2-03 with a 16 ps margin (+4.7 against +16.0 ps,
+# between two broadcast columns). On that path the layout tool gives +19.1 ps with the flow's own
+# extraction and +4.6 ps with the sign-off's, a capture clock 11 ps later. Release 1.1 had a gap of 6.2 ps.
+# The flow keeps 24 ps, for at least 5 ps at sign-off with the largest gap seen, 14.5 ps, and 4.5 ps to spare.
+ENGINE_HOLD_MARGIN := 24
 ENGINE_HOLD_SETTINGS := $(ENGINE_HOLD_MARGIN) $(ENGINE_SETUP_MARGIN)
