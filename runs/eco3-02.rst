@@ -119,37 +119,18 @@ runs of this layout follow.
 Sign-off
 --------
 
-Both levels were signed off on this layout, each into its own folder, at
-four threads:
+Both levels were signed off on this layout in whole runs, each into its own
+folder, the engine after the lane, whose report its levels, power and drop
+checks read:
 
 ::
 
-  signoff run signoff/pwt_lane_eco3.toml --out build/signoff/pwt_lane_eco3 -j 4
-  SIGNOFF PASS pwt_lane_eco3: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
-  flock /var/cache/pwt/engine-signoff.lock signoff run signoff/pwt_engine_eco3.toml --out build/signoff/pwt_engine_eco3 -j 4
-  SIGNOFF FAIL pwt_engine_eco3 (not signed off): 26 passed; failed: power, ir, levels, record; not applicable: lock, antenna, rebuilt, faults
+  signoff run signoff/pwt_lane_eco3.toml --out build/signoff/pwt_lane_eco3 -j 6
+  SIGNOFF PASS pwt_lane_eco3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff run signoff/pwt_engine_eco3.toml --out build/signoff/pwt_engine_eco3 -j 6
+  SIGNOFF PASS pwt_engine_eco3: 31 passed; not applicable: antenna, rebuilt, faults
 
-The lock check had nothing to compare in this working copy (no
-``../shared/lock``), which is why the lane counts 29 checks and not 30.
-The engine's run was started while the lane's was still going. Its power,
-ir and levels checks read the lane's report, which did not exist yet
-(``macro.report: there is no file build/signoff/pwt_lane_eco3/report.json``),
-and record failed because power_mw was missing. Those four checks were then
-run again alone, after the lane's run had finished:
-
-::
-
-  flock /var/cache/pwt/engine-signoff.lock signoff run signoff/pwt_engine_eco3.toml --only power,ir,levels,record \
-    --out build/signoff/pwt_engine_eco3_power -j 4
-  PASS  power        4 of 4 items passed, 209 s
-  PASS  ir           2 of 2 items passed, 704 s
-  PASS  levels       1 of 1 items passed, 0 s
-  PASS  record       2 of 2 items passed, 0 s
-  SIGNOFF PARTIAL pwt_engine_eco3 (not signed off): 4 passed; not run: lock, design, bench, ...
-
-They gave 536.23 mW and a drop of 1.86%, as in release 1.1. The engine has
-no whole run with SIGNOFF PASS on this layout yet. The bench, gate-level
-simulation and equivalence checks passed in both whole runs.
+The engine's power (536.23 mW) and drop (1.86%) are those of release 1.1.
 
 ================================ ======================== ========================
 figure (sign-off)                ``pwt_lane_eco3``        ``pwt_engine_eco3``
