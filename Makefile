@@ -179,10 +179,11 @@ $(LANE_VIEWS)/pwt_lane.lef: $(LANE_VIEWS)/views.stamp
 	    VIEW_CORNER=$$corner VIEW_LIB=$(LANE_VIEWS)/pwt_lane_$$corner.lib \
 	    $(PNR) flow/views.tcl > $(LANE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
-	@for sdc in $(LANE_SDC) $(LANE_SHIFT_SDC); do \
+	@for entry in func:$(LANE_SDC) shift:$(LANE_SHIFT_SDC); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  CELL_LEFS="$(CELL_LEFS)" MACRO_LEFS="$(MEMORY_LEFS)" SLOW_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS)" SDC=$$sdc \
-	    VIEW_ODB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/final.spef VIEW_SDC=$(LANE_VIEWS)/$$(basename $$sdc) \
-	    $(PNR) flow/write_sdc.tcl > $(LANE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	    VIEW_ODB=$(LANE)/final.odb VIEW_SPEF=$(LANE)/final.spef VIEW_SDC=$(LANE_VIEWS)/pwt_lane.$$mode.sdc \
+	    $(PNR) flow/write_sdc.tcl > $(LANE_VIEWS)/pwt_lane.$$mode.sdc.log 2>&1 || exit 1; \
 	done
 $(LANE_VIEWS)/pwt_lane_slow.lib $(LANE_VIEWS)/pwt_lane_typical.lib $(LANE_VIEWS)/pwt_lane_fast.lib: $(LANE_VIEWS)/pwt_lane.lef ;
 
@@ -377,9 +378,10 @@ $(ENGINE_VIEWS)/pwt_engine.lef: $(ENGINE_VIEWS)/views.stamp
 	    $(PNR) flow/views.tcl > $(ENGINE_VIEWS)/$$corner.log 2>&1 || exit 1; \
 	done
 	@python3 flow/engine_abstract.py $@ --plan $(ENGINE)/floorplan_plan.json
-	@for sdc in $(ENGINE_SDC) $(ENGINE_SHIFT_SDC); do \
+	@for entry in func:$(ENGINE_SDC) shift:$(ENGINE_SHIFT_SDC); do \
+	  mode=$${entry%%:*}; sdc=$${entry#*:}; \
 	  $(engine_layout_env) SDC=$$sdc VIEW_ODB=$(ENGINE)/final.odb VIEW_SPEF=$(ENGINE)/final.spef \
-	    VIEW_SDC=$(ENGINE_VIEWS)/$$(basename $$sdc) $(PNR) flow/write_sdc.tcl > $(ENGINE_VIEWS)/$$(basename $$sdc).log 2>&1 || exit 1; \
+	    VIEW_SDC=$(ENGINE_VIEWS)/pwt_engine.$$mode.sdc $(PNR) flow/write_sdc.tcl > $(ENGINE_VIEWS)/pwt_engine.$$mode.sdc.log 2>&1 || exit 1; \
 	done
 
 # Pin order of a routed engine: $(1) its DEF, $(2) its views folder

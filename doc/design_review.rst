@@ -124,8 +124,8 @@ id    severity  failing case                               fix                  
 ===== ========= ========================================== ============================================ ===============================
 R18   serious   Logic power rises about 9% at 833 ps, so   Denser lower straps in the lane (M5 at       trials of run ``grid-1g2-01``;
                 the lane's drop reaches its 1.0% and the   4.32 um instead of 5.4 um, the M6            the sign-off's drop on both
-                engine's its 2.0%, and the engine's M8 and reservation kept) and denser M7 over the    levels of the grade
-                M9 cannot grow                             lanes (2.16 um instead of 2.7 um, with more  (``signoff-1g2-01``) and the
+                engine's its 2.0%, and the engine's M8     reservation kept) and denser M7 over the     levels of the grade
+                and M9 cannot grow                         lanes (2.16 um instead of 2.7 um, with more  (``signoff-1g2-01``) and the
                                                            V6 and V7 arrays); narrow M8 straps do not   own drop check in ``make
                                                            fit beside the 2.0 um ones.                  checks-1g2``
 R19   serious   No buffer fits on the clock pin's M7 run,  The run stays unbuffered; the checks take    ``make check-bad-1g2`` (the

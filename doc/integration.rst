@@ -640,6 +640,67 @@ for each port budget (``-reference_pin``), the register nearest the mean
 arrival, and ``scripts/check_sdc_standalone.py`` rejects any that sources a
 file or calls the sign-off's procedures.
 
+The 1.2 GHz grade
+-----------------
+
+The 1.2 GHz grade is a second implementation of the same RTL for the
+accelerator's faster part, with ``clk`` at 833 ps. It drops into the same chip
+floorplan as the 1.1 GHz engine: the outline (594.000 x 282.690 um), pins, pin
+order, layers, M6 reservation, bump phase and supply straps on M9 are the
+same, and so are the memories, spares, revision IDs (versions 1 at both
+levels), clocks, modes, ports and instance names. Its views are delivered as
+the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``). Its
+layouts are ``lane-1g2-02`` and ``engine-1g2-04``, and its sign-off record is
+``signoff-1g2-01``, where both levels are OPEN on the locked testbench's items
+(README, *Status*).
+
+What differs from the 1.1 GHz part:
+
+- Synthesis ran against 833 ps, so the netlists differ from the 1.1 GHz part
+  throughout (the lane has 31,447 cells, 2.5% SLVT; the engine's own level
+  27,672 cells, 2.0% SLVT).
+- The lane's M5 straps run every 4.32 um instead of 5.4 um, and the engine's
+  M7 straps over the lanes every 2.16 um instead of 2.7 um. The M6 straps,
+  the lane's supply pins and the reserved groups are where they were.
+- The engine's flow keeps 24 ps of hold margin instead of 12 ps, which took
+  3,944 more hold buffers than a 12 ps margin.
+
+The top budgets keep their absolute values (410 ps for ``mp_*``, 455 ps for
+``le_*``, 4,000 ps for the ring), so the engine's inside time shrinks by
+76 ps on every pin path. The reset inputs and the ring crossing are bounded by
+one core period, 833 ps. Every other entry of *Interface timing* holds as
+written.
+
+The lane's own budgets are derived again in the floorplan document for
+833 ps: 410 ps outside the lane in ``func`` (450 ps at 909 ps), which leaves
+396 ps inside.
+
+Clock arrival at the engine's 402 ``clk`` port registers, from the sign-off's
+clock check, and the clock tree paths of the engine's timing views at an
+input slew of 20 ps:
+
+====== ============================ ========================== ==========================
+corner port registers, mean and     view ``min_`` / ``max_``   1.1 GHz part, view
+       spread (signoff-1g2-01)           ``clock_tree_path``        (engine-11)
+====== ============================ ========================== ==========================
+SS     415.5 ps, within 12.3 ps      315.1 / 386.2 ps           316.2 / 381.7 ps
+TT     300.2 ps, within 11.3 ps      239.6 / 299.0 ps           237.6 / 294.3 ps
+FF     236.6 ps, within 11.0 ps      195.1 / 248.6 ps           190.1 / 244.0 ps
+====== ============================ ========================== ==========================
+
+The lane's own views give 172.9 / 210.2 ps at SS and 104.4 / 130.9 ps at FF
+(171.8 / 210.6 and 102.7 / 129.9 ps at 1.1 GHz). The project's clock limits at
+833 ps are 41.7 ps of skew within a level, 83.3 ps flat, 250 ps of latency in
+the lane alone and 500 ps flat; ``make checks-1g2`` gives the engine's own
+registers 419.3 to 458.4 ps at SS, every register of ``clk`` up to 490.3 ps,
+the lane alone up to 229.9 ps, and 39.1 ps of skew in the engine and 71.0 ps
+over all 45,555 registers.
+
+Power at the workload, typical corner, is 569.2 mW for the engine with six
+lanes of 94.5 mW each (signoff-1g2-01), against 536.2 mW and 89.1 mW at
+1.1 GHz. The static drop at sign-off is 0.70% / 0.72% in the lane and
+1.82% / 1.28% at the engine, against shares of 1.0% and 2.0%.
+
 Known limits
 ------------
 
