@@ -15,6 +15,10 @@ lane, second   lane-1g2-02      OPEN       +35.6 ps  +6.7 ps 0.70% / 94.5 mW
                                                              0.72%
 engine, first  engine-1g2-02    FAIL       +33.8 ps  +2.1 ps 1.82% / 569.1 mW
                                                              1.28%
+engine, second engine-1g2-03    OPEN       +31.9 ps  +4.7 ps 1.82% / 569.1 mW
+                                                             1.28%
+engine, third  engine-1g2-04    OPEN       +31.5 ps  +14.4   1.82% / 569.2 mW
+                                                     ps      1.28%
 ============== ================ ========== ========= ======= ======= ========
 
 The lane's first run failed the drop (1.09% on VDD against its 1.0%) and,
@@ -36,6 +40,19 @@ the sign-off but not the +5 ps that a metal-only change needs. The layout
 tool had read +11.9 ps on the same layout, a gap of 9.8 ps against 6.2 ps in
 release 1.1, so the grade's engine keeps a hold margin of 16 ps in the flow
 (``engine-1g2-03``).
+
+The engine's second run, with the pending row narrowed, was OPEN on the
+testbench's items alone, but hold at FF was +4.7 ps, now between two
+broadcast columns, 11.3 ps below the flow; ``engine-1g2-03`` and ``-04``
+record the cause and the 24 ps margin. The third run, with ``--record``, is
+OPEN on the same items alone (25 passed): setup +31.5 ps in the merge tree,
+hold +14.4 ps at FF, port registers within 12.3 ps of their mean at SS, and
+the grade's engine rows of ``runs/signoff.csv``. ``make checks-1g2`` then
+passed on the data of the lane's second and the engine's third run (flat
+timing func SS +28.4 / +23.6 ps and FF +214.9 / +6.6 ps, latest ``clk``
+register 490.3 ps against 499.8 ps, own drop 0.92% / 0.91%, 29 chains
+shifted, no unknown control output after reset), and ``make handoff-1g2``
+wrote both levels' views.
 
 The testbench's reset count at 833 ps
 -------------------------------------

@@ -21,6 +21,28 @@ pwt_engine,setup_slack_ns,0.081563
 pwt_engine,synth_cells,17754
 pwt_engine,timed_endpoints,22855
 pwt_engine,wire_length_um,305319
+pwt_engine_1g2,bench_box_interval_cycles,2048
+pwt_engine_1g2,bench_credit_level_0_cycles,6166
+pwt_engine_1g2,bench_credit_level_1_cycles,14332
+pwt_engine_1g2,bench_credit_level_2_cycles,6252
+pwt_engine_1g2,bench_credit_level_3_cycles,9768
+pwt_engine_1g2,bench_steady_end_ns,64012
+pwt_engine_1g2,bench_steady_start_ns,45246
+pwt_engine_1g2,bench_translators,1
+pwt_engine_1g2,box_interval_times_translators,2048
+pwt_engine_1g2,cell_area_um2,3961.11
+pwt_engine_1g2,core_area_um2,166189
+pwt_engine_1g2,die_area_um2,167918
+pwt_engine_1g2,excepted_endpoints,344
+pwt_engine_1g2,exceptions,14
+pwt_engine_1g2,hold_slack_ns,0.014432
+pwt_engine_1g2,max_delays_ns,10.833
+pwt_engine_1g2,period_ns,0.833
+pwt_engine_1g2,power_mw,569.158
+pwt_engine_1g2,setup_slack_ns,0.03152
+pwt_engine_1g2,synth_cells,18093
+pwt_engine_1g2,timed_endpoints,22887
+pwt_engine_1g2,wire_length_um,310986
 pwt_engine_eco1,bench_box_interval_cycles,2048
 pwt_engine_eco1,bench_credit_level_0_cycles,6886
 pwt_engine_eco1,bench_credit_level_1_cycles,14326
@@ -107,6 +129,26 @@ pwt_lane,setup_slack_ns,0.038007
 pwt_lane,synth_cells,26940
 pwt_lane,timed_endpoints,29128
 pwt_lane,wire_length_um,224690
+pwt_lane_1g2,bench_box_interval_cycles,2048
+pwt_lane_1g2,bench_credit_level_0_cycles,6166
+pwt_lane_1g2,bench_credit_level_1_cycles,14332
+pwt_lane_1g2,bench_credit_level_2_cycles,6252
+pwt_lane_1g2,bench_credit_level_3_cycles,9768
+pwt_lane_1g2,bench_steady_end_ns,64012
+pwt_lane_1g2,bench_steady_start_ns,45246
+pwt_lane_1g2,bench_translators,1
+pwt_lane_1g2,cell_area_um2,5213.18
+pwt_lane_1g2,core_area_um2,22357
+pwt_lane_1g2,die_area_um2,23021.2
+pwt_lane_1g2,excepted_endpoints,0
+pwt_lane_1g2,exceptions,4
+pwt_lane_1g2,hold_slack_ns,0.006694
+pwt_lane_1g2,period_ns,0.833
+pwt_lane_1g2,power_mw,94.5163
+pwt_lane_1g2,setup_slack_ns,0.035575
+pwt_lane_1g2,synth_cells,27079
+pwt_lane_1g2,timed_endpoints,29164
+pwt_lane_1g2,wire_length_um,224258
 pwt_lane_eco1,bench_box_interval_cycles,2048
 pwt_lane_eco1,bench_credit_level_0_cycles,6886
 pwt_lane_eco1,bench_credit_level_1_cycles,14326
