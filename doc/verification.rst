@@ -550,3 +550,20 @@ that it allows and the model documents the one it takes.
   and a credit remains, so the testbench expects the three beats of a result
   on consecutive cycles once the receiver has returned all 16 credits. A lane
   that lost an initial credit (finding C6) shows as a gap inside a result.
+
+The 1.2 GHz grade
+-----------------
+
+The grade runs the same testbench and cases, locked for its job, with the
+clock of its design description (``+period_ns=0.833``), through the
+sign-off's RTL, gate-level, coverage and mutant runs and the project's own
+checks (``make checks-1g2``). Thirteen of the fourteen bench runs pass. Run
+``ring`` with ``+ring_ns=1 +seed=8`` fails at 38,659.1 ns: its reset step
+asserts ``rst_n`` in the same 1 ps step as a ``clk`` edge, the testbench counts
+that edge as the first of a core reset, and at the third it still sees
+``mp_ready`` high, because the output register drops it at that very edge.
+With the reset asserted inside a cycle the same logic meets the rule above,
+so the miss lies in how the testbench counts an edge that coincides with the
+reset. It stands on the pending list with coverage and mutants, which need
+every run to pass (run record ``signoff-1g2-01``), and the testbench is not
+changed.
