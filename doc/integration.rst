@@ -322,8 +322,11 @@ synchronizer in the engine. Both clocks must run while a reset is asserted.
 ============== ======================================= ================================
 reset          minimum length                          what it clears
 ============== ======================================= ================================
-``rst_n``      5 ``ring_clk`` and 32 ``clk`` cycles    every ``clk`` register of the
-                                                       engine and the lanes
+``rst_n``      5 ``ring_clk`` and 32 ``clk`` cycles    the control state of the engine
+                                                       and the lanes on ``clk``, but no
+                                                       data register (such as
+                                                       ``le_data`` or the word that
+                                                       TABLE_HI reads)
 ``ring_rst_n`` 5 ``ring_clk`` and 32 ``clk`` cycles    the ring half of the ring node
                                                        and the crossing on both sides
 ============== ======================================= ================================
@@ -362,7 +365,7 @@ A core reset alone
 A ring reset alone
   clears the ring half, which drives no packet while in reset. Packets that
   arrive during it, or within four ring cycles after ``ring_rst_n`` rises,
-  are lost. A request being served gets no reply. The core half ends the
+  may be lost. A request being served gets no reply. The core half ends the
   handshake, and the data path is not affected.
 
 An interrupted write may or may not have taken effect in either case.
@@ -385,8 +388,9 @@ local-evaluation block) has a 16-beat buffer and must keep these rules:
 4. It drops a partial result when a beat with ``le_first`` arrives.
 
 Under these rules a reset of either side alone never overruns the receiver
-and never leaves the link without credits. Results in flight are lost, and a
-result cut short is dropped by the receiver.
+and never leaves the link without credits. Results in flight are lost, beats
+that the merge has taken but not yet sent included, and a result cut short
+is dropped by the receiver.
 
 Framing
 ~~~~~~~
@@ -399,22 +403,29 @@ resumes cleanly at the next first beat.
 
 Each result is three beats, the header with ``le_first`` high. Between beats
 ``le_valid`` and ``le_first`` are low and ``le_data`` holds the last beat
-sent. Results leave in the order of their CLOSEs.
+sent. From a core reset until the first beat after it, ``le_data`` is
+undefined. Results leave in the order of their CLOSEs.
 
 Ring node
 ~~~~~~~~~
 
 A ring packet is two beats on consecutive ``ring_clk`` cycles, and packets
 are separated by at least one idle cycle. The node passes packets that are
-not for it at a fixed latency and serves one request at a time. A request for
-this node gets a NOT_SERVED reply in its own place in the stream when
+not for it at a fixed latency of four ring cycles and serves one request at a
+time. A request for this node is judged as it reaches the node's output, four
+ring cycles after it arrives, and gets a NOT_SERVED reply in its own place in
+the stream when
 
-- the node is serving another request,
-- the core is in reset,
-- the core was reset at any time before the reply of a served request left,
-  even where the access had finished, or
-- it arrives within about two ring cycles after a ring reset, while the
-  core's state is synchronized again.
+- the node is serving another request, until that one's reply data beat has
+  left,
+- the ring half sees the core in reset, or
+- the ring half saw the core in reset at any time before the reply of a
+  served request left, even where the access had finished.
+
+The ring half sees the start and the end of a core reset a few ring cycles
+late (*Interfaces*, *Register ring*, gives the figures). A request
+that arrives within four ring cycles after a ring reset may be lost or get
+NOT_SERVED.
 
 The ring master must repeat a request that was answered NOT_SERVED or lost
 in a reset, as the testbench's master does.

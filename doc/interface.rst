@@ -86,16 +86,21 @@ must keep these rules, which the engine relies on:
 So a reset of either side alone never overruns the receiver and never
 leaves the link without credits. The results in flight when either side is
 reset are lost, and a result that was cut short is dropped by the receiver.
+Beats that the merge has taken from the lanes but not yet sent are lost as
+well, because each merge stage drops its beat once the link is down there.
+A whole result can therefore vanish without any of its beats on the link.
 The engine keeps its place in the result stream across a receiver reset, so
 after it the receiver sees the rest of the cut result (which it drops) and
 then whole results.
 
 Between beats ``le_valid`` and ``le_first`` are low and ``le_data`` holds
-the last beat sent. When every lane holds a whole contribution and the engine
-holds credits for three beats, the result's three beats leave on consecutive
-cycles. The engine sends a beat only with a credit in hand. In this revision the
-merge tree takes a beat from the lanes while one or more credits remain,
-counting the beats already on their way east.
+the last beat sent. From a core reset until the first beat after it,
+``le_data`` is undefined. When every lane holds a whole contribution and the
+engine holds credits for three beats (four credits from revision eco2 on,
+which keeps one), the result's three beats leave on consecutive cycles. The
+engine sends a beat only with a credit in hand. In this revision the merge
+tree takes a beat from the lanes while one or more credits remain, counting
+the beats already on their way east.
 
 Register ring
 ~~~~~~~~~~~~~
@@ -113,8 +118,8 @@ header bits  meaning
 27           reply (1) or request (0); replies are passed on unchanged
 26           write (1) or read (0)
 25:24        status of a reply: 0 OK, 1 NOT_SERVED, 2 ERROR; zero in a request
-23:20        target: 0 to 5 lane (lane_id), 6 every lane (write only), 7 the
-             engine's registers, others give ERROR
+23:20        target: 0 to 5 lane (lane_id), 6 every lane (write only, a read
+             gives ERROR), 7 the engine's registers, others give ERROR
 19:8         zero
 7:0          register address
 ============ ===================================================================
@@ -123,14 +128,16 @@ The data beat holds the write data of a write request and the read data of a
 read reply. It is zero in other replies and ignored in read requests.
 
 The ring node passes packets that are not for it, in order and unchanged
-except for the hop count, with a fixed latency of a few ring cycles. It
-serves one request at a time. A request for this node that arrives while the
-node is serving another one, or while the core is in reset, is turned into a
-NOT_SERVED reply in its own place in the stream. Otherwise the node takes the
-request off the ring, performs it in the core, and later puts the reply into a
-gap of at least four idle cycles in the passing stream, so that the reply
-never splits a packet and keeps an idle cycle on each side. The time to a
-reply is not specified.
+except for the hop count, with a fixed latency of four ring cycles. It
+serves one request at a time. A request for this node is judged as it
+reaches the node's output, four ring cycles after it arrives. If the node is
+then serving another one, or the core is in reset, the request is turned
+into a NOT_SERVED reply in its own place in the stream. Otherwise the node
+takes the request off the ring, performs it in the core, and later puts the
+reply into a gap of at least four idle cycles in the passing stream, so that
+the reply never splits a packet and keeps an idle cycle on each side. The
+node is free again once the reply's data beat has left. The time to a reply
+is not specified.
 
 A reply copies the request's header with bit 27 set and the status filled
 in. Its data beat is zero unless it answers a successful read. A lone valid
@@ -140,9 +147,13 @@ and otherwise it is passed on as a one-beat packet.
 
 If the ring half sees the core in reset at any time before the reply of a
 served request leaves, the reply is NOT_SERVED, even where the access had
-finished. For about two ring cycles after a ring reset, requests for this
-node get NOT_SERVED while the core's state is synchronized again. A write to target 6
-is performed on all six lanes, and its reply carries the worst status of the
+finished. The ring half sees the core's reset a few ring cycles late, so a
+request that arrives in the last ring cycle of a core reset can be served
+and answered OK, and a reply that leaves within about four ring cycles after
+``rst_n`` falls can still be OK. Packets that arrive during a ring reset, or
+within four ring cycles after ``ring_rst_n`` rises, may be lost, and requests
+for this node among them may get NOT_SERVED. A write to target 6 is
+performed on all six lanes, and its reply carries the worst status of the
 six.
 
 Lane ports
@@ -215,16 +226,19 @@ address name         access content
                             read: reads the word at TABLE_ADDR and returns bits 31:0
 0x06    TABLE_HI     RW     write: writes {data, TABLE_LO} to the word at TABLE_ADDR.
                             read: returns bits 63:32 of the word that the last TABLE_LO
-                            read fetched. Either access then adds one to the word address
-                            (wrapping at 255, the table unchanged)
+                            read fetched. A TABLE_HI read or write then adds one to the
+                            word address (wrapping at 255, the table unchanged).
+                            A core reset does not clear the fetched word, which is
+                            undefined until the first TABLE_LO read after power-up
 0x07    COUNT        RO     [15:0] SOURCEs completed, [31:16] CLOSEs completed (both wrap).
                             A SOURCE counts when its last pair finishes (a SOURCE with
                             no work for the lane when it is parsed), a CLOSE when the
                             last beat of its contribution leaves
 ======= ============ ====== =============================================================
 
-All registers reset to zero. A write to a read-only register is ignored and
-answered OK. An unused address gives ERROR. A TABLE_LO read, a TABLE_HI
+All registers reset to zero, except the fetched word behind TABLE_HI. A
+write to a read-only register is ignored and answered OK. An unused address
+gives ERROR. A TABLE_LO read, a TABLE_HI
 write or a SHIFT write while the lane runs or is busy gives ERROR and sets
 STATUS bit 4. A TABLE_LO read or TABLE_HI write with a table select of 6 or
 7 gives ERROR as well. From revision eco3 on it also sets STATUS bit 4, and
@@ -250,7 +264,7 @@ address name            access content
 0x01    ENGINE_STATUS   W1C    [0] tag mismatch seen, [1] saturation in the merge itself
                                seen
 0x02    LINK            RO     [4:0] output credits, [8] le_tx_up, [9] le_rx_up
-0x03    RESULT_COUNT    RO     [15:0] results sent (wraps)
+0x03    RESULT_COUNT    RO     [15:0] result headers sent (wraps)
 ======= =============== ====== ===========================================================
 
 A write to a read-only engine register is ignored and answered OK. Other
@@ -301,8 +315,8 @@ Table access during traffic
   changes a pass or translation in progress.
 
 Ring packets during a core reset
-  Requests for this node get NOT_SERVED in their place. Other packets pass
-  as usual.
+  Requests for this node get NOT_SERVED in their place, as the ring half sees
+  the reset (see *Register ring*). Other packets pass as usual.
 
 Requests for this node while one is served
   NOT_SERVED in their place. The served one is answered once.

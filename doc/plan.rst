@@ -171,11 +171,14 @@ CLOSE therefore contributes zero, and a CLOSE right after reset gives a
 result of zeros.
 
 Each lane keeps a sticky saturation flag per slot. It is set when an update
-of the slot saturates (q or the sum) and when the slot's pass saturates an
-operand or a result, and it is reported in bit 24 of the lane's result header.
-The pass takes the flag into its result and clears it when it begins its last
-row, because a later SOURCE's pairs may update the slot from then on. A saturation in the multipole pass sets only the
-lane's status register.
+of the slot saturates (q or the sum), and it is reported in bit 24 of the
+lane's result header together with every saturation of an operand or a
+result in the slot's pass. The pass takes the flag into its result and clears
+it when it begins its last row, because a later SOURCE's pairs may update the
+slot from then on. Bit 24 still covers the whole pass, rows 6 and 7 included,
+and none of the pass's own saturations carries over to the slot's next
+result. A saturation in the multipole pass sets only the lane's status
+register.
 
 Lane schedule
 -------------
@@ -404,9 +407,13 @@ the synchronizers are bypassed, so the tester controls both resets directly.
 =========== =========================================== ======================
 reset       minimum length                              what it clears
 =========== =========================================== ======================
-rst_n       5 ``ring_clk`` cycles and 32 ``clk`` cycles every ``clk`` register
-                                                        of the engine and the
-                                                        lanes
+rst_n       5 ``ring_clk`` cycles and 32 ``clk`` cycles the control state of
+                                                        the engine and the
+                                                        lanes on ``clk``, but
+                                                        no data register (such
+                                                        as ``le_data`` or the
+                                                        word that TABLE_HI
+                                                        reads)
 ring_rst_n  5 ``ring_clk`` cycles and 32 ``clk`` cycles the ring half of the
                                                         ring node, and the
                                                         crossing on both sides
@@ -426,12 +433,13 @@ A core reset alone
   core is in reset, ``mp_ready`` and ``le_tx_up`` are low (from the third
   ``clk`` edge after ``rst_n`` falls), and the ring half
   answers every request for this node with NOT_SERVED. A request that was
-  being served when the core reset came gets exactly one NOT_SERVED reply; an
-  interrupted write may or may not have taken effect.
+  being served when the core reset came gets exactly one reply, NOT_SERVED
+  unless it left before the ring half saw the reset (*Interfaces*, section
+  *Register ring*). An interrupted write may or may not have taken effect.
 A ring reset alone
   clears the ring half, which drives no packet while in reset, so packets
   that arrive during it, or within four ring cycles after ``ring_rst_n``
-  rises, are lost. A request being served gets no reply, and
+  rises, may be lost. A request being served gets no reply, and
   an interrupted write may or may not have taken effect. The core half ends
   the handshake and is ready for the next request when the ring reset ends.
   The engine's data path is not affected.
