@@ -71,6 +71,9 @@ help:
 	@echo "make eco3-source                     sources, cases and design descriptions of revision eco3"
 	@echo "make eco3-bench-on-eco2              the bench of eco3 must fail on the RTL of eco2"
 	@echo "make eco3-mutants                    the bench of eco3 must fail on every mutant in tests/eco3_mutants"
+	@echo "make eco4                            revision eco4: the engine of eco3 changed in metal (ring node, version 4)"
+	@echo "make eco4-bench-on-eco3              the bench's lone-beat runs must fail on the RTL of eco3"
+	@echo "make eco4-mutants                    the bench of eco4 must fail on every mutant in tests/eco4_mutants"
 
 synth: pwt_lane.synth pwt_engine.synth
 floorplan: pwt_lane.floorplan pwt_engine.floorplan
@@ -411,11 +414,13 @@ handoff: layouts
 
 pwt_lane.handoff: $(LANE)/final.gds $(LANE_VIEWS)/pwt_lane.lef
 	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_lane --gds $(LANE)/final.gds --netlist $(LANE)/final.v \
-	  --layout $(LANE) --views $(LANE_VIEWS) --signoff $(HANDOFF_LANE_SIGNOFF)
+	  --layout $(LANE) --views $(LANE_VIEWS) --signoff $(HANDOFF_LANE_SIGNOFF) \
+	  --libs $(SIGNOFF_VIEWS)/pwt_lane$(GRADE_SUFFIX)
 
 pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
 	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_engine --gds $(ENGINE)/final.gds --netlist $(ENGINE)/final.v \
-	  --layout $(ENGINE) --views $(ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_SIGNOFF)
+	  --layout $(ENGINE) --views $(ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_SIGNOFF) \
+	  --libs $(SIGNOFF_VIEWS)/pwt_engine$(GRADE_SUFFIX)
 
 # Pictures of both routed levels
 route-pictures: $(LANE)/final.def $(ENGINE)/final.def
@@ -443,23 +448,24 @@ layouts:
 SIGNOFF_FLAGS ?=
 SIGNOFF_PARALLEL ?= 1
 SIGNOFF_THREADS ?= $(THREADS)
-ECO_SIGNOFF := pwt_lane_eco1 pwt_lane_eco3 pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3
+ECO_SIGNOFF := pwt_lane_eco1 pwt_lane_eco3 pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3 pwt_engine_eco4
 GRADE_SIGNOFF := pwt_lane_1g2 pwt_engine_1g2
-SIGNOFF_ALL := pwt_lane pwt_lane_eco1 pwt_lane_eco3 pwt_engine pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3 $(GRADE_SIGNOFF)
+SIGNOFF_ALL := pwt_lane pwt_lane_eco1 pwt_lane_eco3 pwt_engine pwt_engine_eco1 pwt_engine_eco2 pwt_engine_eco3 pwt_engine_eco4 \
+  $(GRADE_SIGNOFF)
 SIGNOFF_PARALLEL_FLAGS = --no-print-directory -k -j $(SIGNOFF_PARALLEL) --output-sync=target SIGNOFF_ORDERED=1
 signoff-run-%:
 	signoff run signoff/$*.toml --out build/signoff/$* -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS)
 ifeq ($(SIGNOFF_ORDERED),1)
 signoff-run-pwt_engine: signoff-run-pwt_lane
 signoff-run-pwt_engine_eco1 signoff-run-pwt_engine_eco2: signoff-run-pwt_lane_eco1
-signoff-run-pwt_engine_eco3: signoff-run-pwt_lane_eco3
+signoff-run-pwt_engine_eco3 signoff-run-pwt_engine_eco4: signoff-run-pwt_lane_eco3
 signoff-run-pwt_engine_1g2: signoff-run-pwt_lane_1g2
 endif
 signoff: layouts
 	@$(MAKE) --no-print-directory eco-revisions
 	@$(MAKE) --no-print-directory layouts-1g2
 	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(SIGNOFF_ALL))
-	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3 checks-1g2
+	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3 checks-eco4 checks-1g2
 
 # The 1.2 GHz grade alone: its layouts, its two sign-offs, the lane's first, and its checks
 .PHONY: signoff-1g2
@@ -539,3 +545,7 @@ include checks.mk
 # ---------------------------------------------------------------- late changes
 
 include eco.mk
+
+# ---------------------------------------------------------------- timing views from the sign-off's extraction
+
+include signoff_views.mk

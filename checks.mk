@@ -42,13 +42,14 @@ ci-early: ci-flow $(ENGINE)/synth.v
 	@signoff run signoff/pwt_lane.toml --early $(LANE)/global_legal.def --out build/so-early-lane -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 
-# testbench of the late-change revisions, on their patched RTL and cases; the bench of eco3 must also
-# fail on the RTL of eco2 and on every mutant of its change
-ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/eco3/pwt_engine.json
+# testbench of the late-change revisions, on their patched RTL and cases; the benches of eco3 and eco4
+# must also fail on the RTL of the revision before and on every mutant of their change
+ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/eco3/pwt_engine.json build/eco/eco4/pwt_engine.json
 	@signoff run signoff/pwt_lane_eco1.toml --only lock,design,bench --out build/so-ci-eco1 -j 2
 	@signoff run signoff/pwt_engine_eco2.toml --only lock,design,bench --out build/so-ci-eco2 -j 2
 	@signoff run signoff/pwt_engine_eco3.toml --only lock,design,bench --out build/so-ci-eco3 -j 2
-	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants BENCH_JOBS=2
+	@signoff run signoff/pwt_engine_eco4.toml --only lock,design,bench --out build/so-ci-eco4 -j 2
+	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants eco4-bench-on-eco3 eco4-mutants BENCH_JOBS=2
 
 # everything that continuous integration runs; the four groups run side by side
 # unit tests of the RTL blocks, and the engine with stand-in lanes at three seeds

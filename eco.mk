@@ -16,17 +16,23 @@ ECO_SOURCES := $(wildcard rtl/*.sv rtl/*/*.sv rtl/*/*.v tb/*.sv model/*.py)
 eco1_PATCHES := eco/eco1_rounding.patch
 eco2_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch
 eco3_PATCHES := eco/eco1_rounding.patch eco/eco2_credit_reserve.patch eco/eco3_table_refusal.patch
+eco4_PATCHES := $(eco3_PATCHES) eco/eco4_lone_beat.patch
 eco1_NEW_FILES := rtl/common/pwt_narrow_round.sv
 eco2_NEW_FILES := $(eco1_NEW_FILES)
 eco3_NEW_FILES := $(eco1_NEW_FILES)
+eco4_NEW_FILES := $(eco1_NEW_FILES)
 eco1_PLUSARGS := +lane_version=2
 eco2_PLUSARGS := +credit_reserve=1 +lane_version=2 +engine_version=2
 eco3_PLUSARGS := +credit_reserve=1 +lane_version=3 +engine_version=3
+eco4_PLUSARGS := +credit_reserve=1 +lane_version=3 +engine_version=4
+# Runs that a revision adds to the bench
+# The sign-off takes at most twelve bench runs, so eco4 adds one
+eco4_RUNS := "+test=ring_lone +ring_ns=1 +seed=14"
 
 eco1: $(ECO)/eco1/pwt_lane/final.gds $(ECO)/eco1/pwt_lane/views/pwt_lane.lef $(ECO)/eco1/pwt_engine/final.gds \
   $(ECO)/eco1/pwt_lane.json $(ECO)/eco1/pwt_engine.json
 eco2: eco1 $(ECO)/eco2/pwt_engine/final.gds $(ECO)/eco2/pwt_engine.json
-eco-revisions: eco1 eco2 eco3
+eco-revisions: eco1 eco2 eco3 eco4
 
 # Revision eco3 so far: its sources, cases and design descriptions
 eco3-source: $(ECO)/eco3/pwt_lane.json $(ECO)/eco3/pwt_engine.json
@@ -46,13 +52,13 @@ $(ECO)/%/source/done: $(ECO)/%/source.stamp
 
 $(ECO)/%/design.stamp: $(ECO)/%/source/done FORCE
 	@$(STAMP) $@ $(ECO)/$*/source/done designs/pwt_lane.json designs/pwt_engine.json flow/eco_design.py \
-	  --text "$($*_PLUSARGS) $($*_NEW_FILES)"
+	  --text "$($*_PLUSARGS) $($*_NEW_FILES)$(if $($*_RUNS), $(subst ",,$($*_RUNS)))"
 $(ECO)/%/pwt_lane.json: $(ECO)/%/design.stamp
 	@python3 flow/eco_design.py designs/pwt_lane.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
 	  --out $@
 $(ECO)/%/pwt_engine.json: $(ECO)/%/design.stamp
 	@python3 flow/eco_design.py designs/pwt_engine.json $(ECO)/$*/source --plusargs "$($*_PLUSARGS)" --add "$($*_NEW_FILES)" \
-	  --out $@
+	  $(if $($*_RUNS),--runs $($*_RUNS)) --out $@
 
 # Synthesis of a changed level, as in the base flow
 eco_files = $(addprefix $(ECO)/$(1)/source/,$(2))
@@ -173,7 +179,7 @@ $(ECO)/eco1/pwt_engine/final.gds: $(ECO)/eco1/pwt_engine/gds.stamp
 # Sign-off of the revisions alone (SIGNOFF_PARALLEL and SIGNOFF_THREADS as for make signoff), then their checks
 signoff-eco: eco-revisions
 	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(ECO_SIGNOFF))
-	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2 checks-eco3
+	@$(MAKE) --no-print-directory -k checks-eco1 checks-eco2 checks-eco3 checks-eco4
 
 # The project's own checks on each revision's sign-off data; eco1 keeps the base engine
 checks-eco1:
@@ -252,20 +258,20 @@ HANDOFF_ENGINE_ECO3_SIGNOFF ?= $(SIGNOFF_RUNS)/pwt_engine_eco3
 eco-handoff: eco-revisions $(ECO1_ENGINE_VIEWS)/pwt_engine.lef $(ECO1_ENGINE_VIEWS)/pwt_engine.pins \
   $(ECO2_ENGINE_VIEWS)/pwt_engine.lef $(ECO2_ENGINE_VIEWS)/pwt_engine.pins
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
-	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF)
+	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_lane_eco1
 	@$(HANDOFF_LEVEL) --revision eco1 --level pwt_engine --gds $(ECO1_ENGINE)/final.gds --netlist $(ENGINE)/final.v \
-	  --layout $(ENGINE) --views $(ECO1_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO1_SIGNOFF) \
+	  --layout $(ENGINE) --views $(ECO1_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO1_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_engine_eco1 \
 	  --note "the base engine's layout and netlist; GDS merged with the eco1 lanes, Liberty timed with them"
 	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_lane --gds $(ECO1_LANE)/final.gds --netlist $(ECO1_LANE)/final.v \
-	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF) \
+	  --layout $(ECO1_LANE) --views $(ECO1_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO1_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_lane_eco1 \
 	  --note "the lane of revision eco1, unchanged in eco2"
 	@$(HANDOFF_LEVEL) --revision eco2 --level pwt_engine --gds $(ECO2_ENGINE)/final.gds --netlist $(ECO2_ENGINE)/final.v \
-	  --layout $(ECO2_ENGINE) --views $(ECO2_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO2_SIGNOFF)
+	  --layout $(ECO2_ENGINE) --views $(ECO2_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO2_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_engine_eco2
 	@$(HANDOFF_LEVEL) --revision eco3 --level pwt_lane --gds $(ECO3_LANE)/final.gds --netlist $(ECO3_LANE)/final.v \
-	  --layout $(ECO3_LANE) --views $(ECO3_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO3_SIGNOFF) \
+	  --layout $(ECO3_LANE) --views $(ECO3_LANE_VIEWS) --signoff $(HANDOFF_LANE_ECO3_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_lane_eco3 \
 	  --note "the lane of revision eco1 changed in metal and via layers only"
 	@$(HANDOFF_LEVEL) --revision eco3 --level pwt_engine --gds $(ECO3_ENGINE)/final.gds --netlist $(ECO3_ENGINE)/final.v \
-	  --layout $(ECO3_ENGINE) --views $(ECO3_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO3_SIGNOFF) \
+	  --layout $(ECO3_ENGINE) --views $(ECO3_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO3_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_engine_eco3 \
 	  --note "the engine of revision eco2 changed in metal and via layers only"
 
 # Each revision's checks read its engine's abstract
@@ -288,5 +294,6 @@ eco3-mutants: $(ECO)/eco3/pwt_engine.json
 	@$(bench_runs) $(ECO)/eco3/pwt_engine.json --source $(ECO)/eco3/source --mutants $(ECO3_MUTANTS) \
 	  --runs +test=regs +test=workload +test= --out $(ECO)/eco3/mutants
 
-# Revision eco3, made in metal and via layers only
+# Revisions eco3 and eco4, made in metal and via layers only
 include eco3.mk
+include eco4.mk

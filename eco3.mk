@@ -13,7 +13,7 @@ ECO3_LANE_VIEWS := $(ECO3_LANE)/views
 ECO3_ENGINE := $(ECO)/eco3/pwt_engine
 ECO3_ENGINE_VIEWS := $(ECO3_ENGINE)/views
 ECO3_VERSION := 3
-ECO3_LAYERS := M2-M3
+ECO_METAL_LAYERS := M2-M3
 
 eco3: $(ECO3_LANE)/final.gds $(ECO3_LANE)/synth.v $(ECO3_LANE)/compare.txt $(ECO3_LANE)/layers.txt $(ECO3_LANE)/changed_timing.txt \
   $(ECO3_LANE)/diff.png \
@@ -42,25 +42,26 @@ $(ECO3_ENGINE)/synth.v: $(ECO3_ENGINE)/synth.stamp
 	  SYNTH_LIBS="$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(LANE_VIEW_SLOW)" SYNTH_BLACKBOXES="$(MEMORIES) pwt_lane" \
 	  $(SYNTH) > $(dir $@)synth.log 2>&1
 
-# A level changed in metal: $(1) the level, $(2) its eco3 folder, $(3) the routed folder it starts
-# from, $(4) the prefix of its settings, $(5) macro LEF files, $(6) slow and $(7) fast Liberty files,
-# $(8) GDS libraries, $(9) the GDS it starts from
+# A level changed in metal: $(1) the level, $(2) its revision's folder, $(3) the routed folder it
+# starts from, $(4) the prefix of its settings, $(5) macro LEF files, $(6) slow and $(7) fast Liberty
+# files, $(8) GDS libraries, $(9) the GDS it starts from, $(10) the mapping script and the scripts that
+# it imports, $(11) the new version, $(12) the mapping script's other options, $(13) the revision
 define metal_level
 $(2)/edits.stamp: $(3)/final.def FORCE
 	@mkdir -p $(2)
-	@$$(STAMP) $$@ $(3)/final.def flow/eco3_map.py --text "$(1) $$(ECO3_VERSION)"
+	@$$(STAMP) $$@ $(3)/final.def $(10) --text "$(1) $(11)"
 $(2)/edits.tcl: $(2)/edits.stamp
-	@python3 flow/eco3_map.py $(3)/final.def --level $(1) --version $$(ECO3_VERSION) --out $$@ > $(2)/edits.log
+	@python3 $(firstword $(10)) $(3)/final.def $(12) --version $(11) --out $$@ > $(2)/edits.log
 
 $(2)/scratch.stamp: $(2)/edits.tcl FORCE
-	@$$(STAMP) $$@ $(2)/edits.tcl $(3)/final.def flow/metal_eco.tcl flow/read_design.tcl $(5) --text "$$(ECO3_LAYERS)"
+	@$$(STAMP) $$@ $(2)/edits.tcl $(3)/final.def flow/metal_eco.tcl flow/read_design.tcl $(5) --text "$$(ECO_METAL_LAYERS)"
 # Where the router finds a pin shut in, or a branch meets violations that it can't mend among the held
 # wires, the session starts again without that pin as a branch's anchor
 $(2)/scratch.def: $(2)/scratch.stamp
-	@echo "metal-only change of $(1), revision eco3"
+	@echo "metal-only change of $(1), revision $(13)"
 	@avoid=""; for attempt in 1 2 3 4 5 6 7 8; do \
 	  CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" BASE_DEF=$(3)/final.def EDITS=$(2)/edits.tcl \
-	    ECO_LAYERS=$$(ECO3_LAYERS) ECO_AVOID="$$$$avoid" REPORTS=$(2) CHANGED_NETS=$(2)/changed.txt \
+	    ECO_LAYERS=$$(ECO_METAL_LAYERS) ECO_AVOID="$$$$avoid" REPORTS=$(2) CHANGED_NETS=$(2)/changed.txt \
 	    RESULT_DEF=$$@ $$(PNR) flow/metal_eco.tcl > $(2)/metal_eco.log 2>&1 && exit 0; \
 	  pin=$$$$(python3 flow/shut_pin.py $(2)/metal_eco.log $(2)/metal_eco_blame.txt) || { tail -5 $(2)/metal_eco.log; exit 1; }; \
 	  echo "  try $$$$attempt: the next avoids $$$$pin"; avoid="$$$$avoid $$$$pin"; \
@@ -74,7 +75,7 @@ $(2)/final.stamp: $(2)/spliced.def FORCE
 	@$$(STAMP) $$@ $(2)/spliced.def flow/metal_finish.tcl flow/read_design.tcl tools/eco_hooks.tcl $$($(4)_SDC) \
 	  $$($(4)_SHIFT_SDC) constraints/ocv.sdc $(5) $(6) $(7)
 $(2)/final.def: $(2)/final.stamp
-	@echo "final views of $(1), revision eco3"
+	@echo "final views of $(1), revision $(13)"
 	@CELL_LEFS="$$(CELL_LEFS)" MACRO_LEFS="$(5)" SLOW_LIBS="$(6)" FAST_LIBS="$(7)" SPLICED_DEF=$(2)/spliced.def \
 	  ECO_HOOKS=tools/eco_hooks.tcl SIGNAL_LAYERS=$$($(4)_SIGNAL_LAYERS) CLOCK_LAYERS=$$($(4)_CLOCK_LAYERS) \
 	  FILL_CELLS="$$(FILL_CELLS)" MODE_SDCS="$$($(4)_SHIFT_SDC) $$($(4)_SDC)" RESULT_ODB=$(2)/final.odb RESULT_DEF=$$@ \
@@ -88,7 +89,7 @@ $(2)/compare.txt: $(2)/final.def flow/def_compare.py
 $(2)/gds.stamp: $(2)/final.def flow/gds_merge.py $(8) FORCE
 	@$$(STAMP) $$@ $(2)/final.def flow/gds_merge.py $(8)
 $(2)/final.gds: $(2)/gds.stamp
-	@echo "GDS of $(1), revision eco3"
+	@echo "GDS of $(1), revision $(13)"
 	@$$(GDS_MERGE) -rd def=$(2)/final.def -rd gds=$$@ -rd lefs="$$(TECH_LEF) $$(CELL_LEFS) $(5)" \
 	  -rd libraries="$(8)" -rd empty="$$(EMPTY_CELLS)" > $(2)/gds.log 2>&1
 
@@ -104,8 +105,8 @@ $(2)/layers.txt: $(2)/final.gds $(9) flow/gds_layers.py
 	@cat $(2)/layers.log
 endef
 
-$(eval $(call metal_level,pwt_lane,$(ECO3_LANE),$(ECO1_LANE),LANE,$(MEMORY_LEFS),$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(CELL_GDS),$(ECO1_LANE)/final.gds))
-$(eval $(call metal_level,pwt_engine,$(ECO3_ENGINE),$(ECO2_ENGINE),ENGINE,$(MEMORY_LEFS) $(ECO3_LANE_VIEWS)/pwt_lane.lef,$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_slow.lib,$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_fast.lib,$(CELL_GDS) $(ECO3_LANE)/final.gds,$(ECO2_ENGINE)/final.gds))
+$(eval $(call metal_level,pwt_lane,$(ECO3_LANE),$(ECO1_LANE),LANE,$(MEMORY_LEFS),$(SLOW_CELL_LIBS) $(MEMORY_LIBS),$(FAST_CELL_LIBS) $(MEMORY_LIBS),$(CELL_GDS),$(ECO1_LANE)/final.gds,flow/eco3_map.py,$(ECO3_VERSION),--level pwt_lane,eco3))
+$(eval $(call metal_level,pwt_engine,$(ECO3_ENGINE),$(ECO2_ENGINE),ENGINE,$(MEMORY_LEFS) $(ECO3_LANE_VIEWS)/pwt_lane.lef,$(SLOW_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_slow.lib,$(FAST_CELL_LIBS) $(MEMORY_LIBS) $(ECO3_LANE_VIEWS)/pwt_lane_fast.lib,$(CELL_GDS) $(ECO3_LANE)/final.gds,$(ECO2_ENGINE)/final.gds,flow/eco3_map.py,$(ECO3_VERSION),--level pwt_engine,eco3))
 $(ECO3_ENGINE)/scratch.stamp $(ECO3_ENGINE)/final.stamp: $(ECO3_LANE_VIEWS)/pwt_lane.lef
 
 # Picture of where the lane's masks changed

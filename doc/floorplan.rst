@@ -310,8 +310,13 @@ strip along the pins, and M6 blocked everywhere but the straps, the reserved
 groups as obstructions of their own. ``flow/pin_order.py`` writes the pin
 order (edge, position, pin, direction, layer). The timing views are written
 one corner a session from the functional constraints without the input
-driver, with the routed lane's extracted parasitics, so that they carry its
-clock insertion delay (211 ps at most at the slow corner in ``lane-07``).
+driver, so that they carry the lane's clock insertion delay (211 ps at most
+at the slow corner in ``lane-07``). Two sets are written. The layout of the
+engine reads the set written with the layout tool's own extraction of the
+routed lane (``build/pwt_lane/views``). The engine's sign-off and the
+hand-off read the set written with the sign-off's extraction of each corner
+(``build/signoff_views/pwt_lane``), which exists once the lane's whole
+sign-off run has been made.
 
 Engine
 ------

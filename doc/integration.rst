@@ -634,7 +634,8 @@ file                                    content
 ``LEVEL.pins``                          pin order, by edge and position along it
 ``LEVEL.v``                             final netlist of the routed layout
 ``LEVEL_SS.lib``, ``_TT``, ``_FF``      timing view at each corner, one corner a
-                                        session
+                                        session, from the sign-off's extraction of
+                                        that corner (the SPEF beside it)
 ``LEVEL_SS.spef``, ``_TT``, ``_FF``     the sign-off's extracted parasitics at each
                                         corner
 ``LEVEL.func.sdc``, ``LEVEL.shift.sdc`` constraints of each mode, every port budget a
@@ -643,9 +644,19 @@ file                                    content
 
 The engine's netlist holds the six lanes as blocks, so a flat netlist needs
 the lane's netlist of the same revision beside it. Revision eco2 keeps the
-lane of eco1, and eco3 has lanes of its own. The engine of eco1 is the base engine's layout, netlist and
-parasitics, with its GDS merged again with the eco1 lanes and its timing
-views and constraints written again with the eco1 lanes inside. The SDC files
+lane of eco1, eco3 has lanes of its own, and eco4 keeps the lanes of eco3.
+The engine of eco1 is the base engine's layout and netlist, with its GDS
+merged again with the eco1 lanes and its constraints, parasitics and timing
+views made again with the eco1 lanes inside.
+
+Every Liberty view is written by the layout tool from the parasitics that
+the level's own sign-off extracted at that corner, so the views and the
+SPEF files agree, and the engine's views are written with the lane's views
+of the same kind inside. The engine's sign-off times its lanes through those
+lane views too. The layout tool's own extraction, which the layouts use
+internally, reads the lane's clock-to-output up to 14 ps differently at FF
+and asks up to 3 ps less hold at the lane's inputs than the sign-off's
+(``runs/views-01.rst``). The SDC files
 are the layout tool's resolved constraints. They name a reference register
 for each port budget (``-reference_pin``), the register nearest the mean
 arrival, and ``scripts/check_sdc_standalone.py`` rejects any that sources a
@@ -659,7 +670,9 @@ accelerator's faster part, with ``clk`` at 833 ps. It drops into the same chip
 floorplan as the 1.1 GHz engine: the outline (594.000 x 282.690 um), pins, pin
 order, layers, M6 reservation, bump phase and supply straps on M9 are the
 same, and so are the memories, spares, revision IDs (versions 1 at both
-levels), clocks, modes, ports and instance names. Its views are delivered as
+levels), clocks, modes, ports and instance names. It is built from the base
+RTL, so it does not carry the ring node's mend of revision eco4: a lone ring
+beat for this node can still come back as a one-beat NOT_SERVED reply. Its views are delivered as
 the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``). Its
 layouts are ``lane-1g2-02`` and ``engine-1g2-04``, and its sign-off record is
 ``signoff-1g2-01``, where both levels are OPEN on the locked testbench's items
@@ -739,6 +752,11 @@ Known limits
 - The late change of eco2 is reached by two bench runs (``regs`` and
   ``credit``) and by an RTL assertion (the verification plan, section Output
   link at its last credits).
+- Revisions before eco4 answer a lone ring beat for this node with a
+  one-beat NOT_SERVED reply while the node is serving or sees the core in
+  reset, instead of dropping it. Such a beat comes only from a packet cut by
+  a ring reset, and a ring master used with them must skip a one-beat
+  reply.
 - The engine of eco1 has no frozen check, because its layout is the base
   engine's own DEF, which the sign-off refuses to compare with itself
   (signoff-engine-eco1-01). The lane's revision has its own.

@@ -143,7 +143,10 @@ A reply copies the request's header with bit 27 set and the status filled
 in. Its data beat is zero unless it answers a successful read. A lone valid
 beat after an idle cycle (the tail of a packet cut by a ring reset) is taken
 as a header: if it is a request for this node it is dropped without a reply,
-and otherwise it is passed on as a one-beat packet.
+and otherwise it is passed on as a one-beat packet. Revisions before eco4
+break this rule for a lone beat for this node that comes while the node is
+serving a request or sees the core in reset: they answer it with a one-beat
+NOT_SERVED reply in its place.
 
 If the ring half sees the core in reset at any time before the reply of a
 served request leaves, the reply is NOT_SERVED, even where the access had
@@ -286,6 +289,8 @@ eco1     narrowing rounds to nearest (lane)       2               1
 eco2     merge keeps one output credit (engine)   2               2
 eco3     STATUS bit 4 for table selects 6 and 7   3               3
          (lane), versions of both levels
+eco4     a lone ring beat for this node dropped   3               4
+         (engine)
 ======== ======================================== =============== ================
 
 Each version bit is driven by one of a pair of tie cells, one high and one

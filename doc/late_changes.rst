@@ -15,13 +15,16 @@ eco2     pwt_engine the merge stops while fewer than two output      ``eco/eco2_
                     credits remain; lanes as in eco1
 eco3     both       STATUS bit 4 also for table selects 6 and 7,     ``eco/eco3_table_refusal.patch``
                     version 3 at both levels; metal only
+eco4     pwt_engine the ring node drops a lone beat for this node,   ``eco/eco4_lone_beat.patch``
+                    engine version 4; lanes as in eco3; metal only
 ======== ========== ================================================ ==================================
 
 Revision eco1 changes only the lane. The engine of eco1 is the frozen engine
 database around the changed lanes, so its GDS is merged again and its timing
 views and constraints are written again with the eco1 lanes inside. Revision
-eco2 adds the engine's change to eco1, and eco3 adds the lane's refusal flag
-and the version of both levels to eco2. Each patch sets the versions of the
+eco2 adds the engine's change to eco1, eco3 adds the lane's refusal flag
+and the version of both levels to eco2, and eco4 mends the engine's ring node
+of eco3. Each patch sets the versions of the
 levels that it changes (*Versions* in the interface document), so LANE_INFO
 and ENGINE_INFO tell the revisions apart.
 
@@ -61,8 +64,9 @@ How a revision is built
 
 Each revision has its own sign-off configuration
 (``signoff/pwt_lane_eco1.toml``, ``signoff/pwt_engine_eco1.toml``,
-``signoff/pwt_engine_eco2.toml``, and for eco3 ``signoff/pwt_lane_eco3.toml``
-and ``signoff/pwt_engine_eco3.toml``) with the base limits, a ``[frozen]`` table
+``signoff/pwt_engine_eco2.toml``, for eco3 ``signoff/pwt_lane_eco3.toml``
+and ``signoff/pwt_engine_eco3.toml``, and for eco4
+``signoff/pwt_engine_eco4.toml``) with the base limits, a ``[frozen]`` table
 against the base database and a goal of at most 1% of the level's cells
 moved. The engine of eco1 is the exception. Its layout is the base engine's
 own, which sign-off will not compare with itself, so it has no frozen table.
@@ -70,7 +74,7 @@ Each engine configuration names its own power workload, because the
 revisions' bench runs carry their cases folder and versions in their names. ``make
 signoff-eco`` runs them, each engine after its lane (``SIGNOFF_PARALLEL`` of
 them side by side), and then the project's own checks on each revision
-(``make checks-eco1``, ``make checks-eco2``, ``make checks-eco3``).
+(``make checks-eco1`` to ``make checks-eco4``).
 
 The narrowing change
 --------------------
@@ -232,3 +236,88 @@ rule check, and writes the database, netlist, parasitics and timing reports.
 unchanged and no net changed but the edited ones, and ``flow/gds_layers.py``
 lists the GDS layers that differ from eco2's: M2, M3, V1 and V2 in both levels
 (``runs/eco3-02.rst``).
+
+Late change 4
+-------------
+
+A ring packet is two beats, and a lone beat after an idle cycle is the tail
+of a packet that a ring reset cut. If it is a request for this node, the
+node must drop it without a reply (*Register ring* in the interface
+document). Up to eco3 the ring node broke that rule while it was serving a
+request or saw the core in reset: its in-place refusal turned the beat into
+a NOT_SERVED header at the decode stage, without looking for a data beat
+behind it, and sent it as a one-beat packet. For example, a read of lane 4
+(``00400000`` and its data beat), three idle cycles and a lone ``0064c933``
+gave ``0964c933`` with ``ring_out_valid`` high for one cycle four ring cycles
+later, before the read's reply. The serving path already dropped a lone beat
+for this node, because its DATA state checks for the data beat.
+
+In eco4 the decode stage calls a header for this node with no valid beat in
+the stage behind it lone, and the output register's valid bit is cleared for
+it, whatever the node is doing. The data beside the low valid bit is left as
+it was, since it is never used. The engine reads version 4, and the lanes are
+those of eco3. The patch ``eco/eco4_lone_beat.patch`` applies after the
+patches of eco1 to eco3::
+
+  lone = for_node && !stage_valid[1]
+  ring_out_valid.D' = ring_out_valid.D && !lone
+
+The bench gains a run, ``+test=ring_lone``, with lone beats for this node at
+an idle node, 1 to 16 idle cycles after a request that is being served, and
+during a core reset. Lone beats for other nodes must come out as one-beat
+packets with the hop count less one, whole requests during a core reset must
+get NOT_SERVED with a zero data beat, and requests after ring resets at
+offsets 0 to 7 must be served or lost, never refused. Random register
+accesses among passing packets, 30% of them lone, follow. The monitor fails
+on any beat in the place of a lone beat for this node, and the run ends by
+counting every lone beat. The sign-off takes at most twelve bench runs, so the
+revision adds one, at ``+ring_ns=1 +seed=14``, where every one of the 16
+distances to a served request fails on eco3 (at 10 ns only the first eight
+do, because later ones fall after the reply).
+
+``make eco4-bench-on-eco3`` runs it on the RTL of eco3 and passes only if it
+fails with the two beats above and ``0123358a`` answered as ``0923358a``
+(besides ENGINE_INFO reading 3). The case of a lone beat in the first ring
+cycles after the node's own ring reset cannot fail on eco3: the node's view
+of the core is synchronized again by the time the first beat after the reset
+is decoded, so requests in those cycles are lost or served and never refused.
+The run still covers those cycles, and a copy of the RTL with the
+synchronization delayed by two more cycles failed there without the mend and
+passed with it. ``make eco4-mutants`` applies each patch of
+``tests/eco4_mutants`` to eco4's RTL and runs the bench until a run fails:
+
+=========================== ============================================ =========================
+mutant                      change                                       caught by
+=========================== ============================================ =========================
+``lone_dropped``            the drop left out                            ``ring_lone``, served
+``one_cycle_late``          the valid bit cleared one cycle late         ``ring_lone``, served
+``core_up_only``            lone beats dropped only while the core is up ``ring_lone``, core reset
+``any_node``                a lone beat for any node dropped             ``ring_lone``, other nodes
+``wrong_stage``             the data beat looked for one stage early     ``ring_lone``, no data
+                                                                         beat
+``no_data_check``           every header for this node dropped           ``ring_lone``, no data
+                                                                         beat
+``engine_version_bit_2``    engine version 0, bit 2 wrong                ``ring_lone``, ENGINE_INFO
+=========================== ============================================ =========================
+
+All seven are caught. The first four pass every other run of the bench.
+
+How eco4 is built
+~~~~~~~~~~~~~~~~~
+
+``make eco4`` starts from the routed engine of eco3 and works as eco3 does.
+In the routed engine the new term needs two gates::
+
+  ring_out_valid.D' = ring_out_valid.D && NAND2(refused_data.D, stage_valid[1].QN)
+
+``refused_data.D`` is the in-place refusal under the reset, and the inverted
+output of ``stage_valid[1]`` says that no data beat follows. A served header
+never reaches the output, so the refusal covers every lone beat for this
+node that could leave. ``flow/eco4_map.py`` takes the NAND2 and AND2 from the
+spare island nearest to the valid register, 26.5 um away, and moves the loads
+of version bits 0, 1 and 2 to the other tie of their pairs (3 to 4). The
+changed nets are routed on M2 and M3 with every other net held, and the DEF
+comparison finds 13 nets changed, all of them by the edits. M2, M3, V1 and V2
+differ from eco3's GDS (``runs/eco4-01.rst``). The new paths are on
+``ring_clk`` and have 64 ps of hold slack at FF in the flow.
+

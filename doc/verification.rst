@@ -242,6 +242,11 @@ run                             checks                                          
                                 cycle of a table write and a table read
 ``+test=ring +ring_ns=1``       the same sweeps in each ``clk`` cycle of the    R6, ring-to-core
 ``+seed=8``                     transfer                                        transfer
+``+test=ring_lone +ring_ns=1``  lone beats for this node at an idle node, 1 to  lone beats, late
+``+seed=14`` (eco4 on)          16 cycles after a served request and during a   change 4
+                                core reset; requests after ring resets at
+                                offsets 0 to 7; lone beats for other nodes;
+                                random accesses among beats, 30% of them lone
 =============================== =============================================== ==================
 
 The runs are built with the file list ``rtl/pwt_lane_pkg.sv``,

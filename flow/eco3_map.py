@@ -59,19 +59,12 @@ def braced(name):
     return "{" + name + "}"
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("def_path")
-    parser.add_argument("--level", choices=["pwt_lane", "pwt_engine"], required=True)
-    parser.add_argument("--version", type=int, required=True)
-    parser.add_argument("--out", required=True)
-    args = parser.parse_args()
-
-    components, pin_net, net_pins = read_def(args.def_path)
+def version_edits(components, pin_net, net_pins, version):
+    """Edits that give the level a new version, and the lines that report them."""
     edits = []
     report = []
 
-    # Version: each bit that changes moves to the other tie of its pair
+    # Each bit that changes moves to the other tie of its pair
     pairs = {}
     for name, (master, _, _) in components.items():
         if "u_revision" in name and master.startswith("TIE"):
@@ -86,7 +79,7 @@ def main():
         if len(loaded) != 1:
             raise SystemExit(f"eco3_map: revision bit {bit} has {len(loaded)} loaded ties")
         old_version |= (loaded[0] == "high") << bit
-        wanted = "high" if (args.version >> bit) & 1 else "low"
+        wanted = "high" if (version >> bit) & 1 else "low"
         if loaded[0] == wanted:
             continue
         # The loads move to the other tie's net. Each tie keeps a net of its own, because a tie left with
@@ -102,7 +95,56 @@ def main():
             edits.append(f"eco_disconnect {braced(component)} {pin}")
             edits.append(f"eco_connect {braced(component)} {pin} {braced(target_net)}")
         report.append(f"version bit {bit}: {len(loads)} loads from {bit_net} ({source}) to {target_net} ({target})")
-    report.insert(0, f"version {old_version} to {args.version}")
+    report.insert(0, f"version {old_version} to {version}")
+    return edits, report
+
+
+def nearest_island(components, pin_net, centre_x, centre_y, wanted):
+    """The spare island nearest to a point that has every wanted gate free, and those gates."""
+    islands = {}
+    for name, (master, x, y) in components.items():
+        match = re.match(r"^(spare_\d+)_", name)
+        if match:
+            islands.setdefault(match.group(1), []).append((name, master, x, y))
+    spare_pins = {}
+    for component, pin in pin_net:
+        if component.startswith("spare_"):
+            spare_pins.setdefault(component, []).append(pin)
+
+    def free(name, master):
+        pins = spare_pins.get(name, [])
+        output = "Y" in pins
+        tied = all(re.match(r"^spare_\d+_(low|high)$", pin_net[(name, pin)]) for pin in pins if pin != "Y")
+        return not output and tied
+
+    choices = []
+    for island, members in islands.items():
+        x = sum(m[2] for m in members) / len(members)
+        y = sum(m[3] for m in members) / len(members)
+        chosen = []
+        for kind in wanted:
+            for name, master, _, _ in sorted(members):
+                if master.startswith(kind + "x") and name not in chosen and free(name, master):
+                    chosen.append(name)
+                    break
+        if len(chosen) == len(wanted):
+            choices.append((math.hypot(x - centre_x, y - centre_y), island, chosen))
+    if not choices:
+        raise SystemExit("eco3_map: no island has the gates free")
+    return min(choices)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_path")
+    parser.add_argument("--level", choices=["pwt_lane", "pwt_engine"], required=True)
+    parser.add_argument("--version", type=int, required=True)
+    parser.add_argument("--out", required=True)
+    args = parser.parse_args()
+
+    components, pin_net, net_pins = read_def(args.def_path)
+
+    edits, report = version_edits(components, pin_net, net_pins, args.version)
 
     if args.level == "pwt_lane":
         status = one(components, r"^u_regs\.status\\?\[4\\?\]")
@@ -115,39 +157,9 @@ def main():
         # Nearest island with the gates free, to the middle of the two registers
         centre_x = (components[status][1] + components[error][1]) / 2
         centre_y = (components[status][2] + components[error][2]) / 2
-        islands = {}
-        for name, (master, x, y) in components.items():
-            match = re.match(r"^(spare_\d+)_", name)
-            if match:
-                islands.setdefault(match.group(1), []).append((name, master, x, y))
         wanted = ["NAND2", "NAND2", "NOR2", "AND2", "AO21"]
-
-        spare_pins = {}
-        for component, pin in pin_net:
-            if component.startswith("spare_"):
-                spare_pins.setdefault(component, []).append(pin)
-
-        def free(name, master):
-            pins = spare_pins.get(name, [])
-            output = "Y" in pins
-            tied = all(re.match(r"^spare_\d+_(low|high)$", pin_net[(name, pin)]) for pin in pins if pin != "Y")
-            return not output and tied
-
-        choices = []
-        for island, members in islands.items():
-            x = sum(m[2] for m in members) / len(members)
-            y = sum(m[3] for m in members) / len(members)
-            chosen = []
-            for kind in wanted:
-                for name, master, _, _ in sorted(members):
-                    if master.startswith(kind + "x") and name not in chosen and free(name, master):
-                        chosen.append(name)
-                        break
-            if len(chosen) == len(wanted):
-                choices.append((math.hypot(x - centre_x, y - centre_y), island, chosen))
-        if not choices:
-            raise SystemExit("eco3_map: no island has the gates free")
-        distance, island, (nand_high, nand_low, nor, and_gate, ao21) = min(choices)
+        distance, island, chosen = nearest_island(components, pin_net, centre_x, centre_y, wanted)
+        nand_high, nand_low, nor, and_gate, ao21 = chosen
         report.append(f"island {island}, {distance:.1f} um from the middle of {status} and {error}")
 
         for gate, pins in ((nand_high, "A B"), (nand_low, "A B"), (nor, "A B"), (and_gate, "A B"), (ao21, "A1 A2 B")):

@@ -22,6 +22,7 @@ def main():
     parser.add_argument("source", help="the revision's copy of rtl/, tb/ and model/")
     parser.add_argument("--plusargs", default="", help="added to every bench run")
     parser.add_argument("--add", default="", help="RTL files that the revision's patches create")
+    parser.add_argument("--runs", nargs="*", default=[], help="bench runs that the revision adds")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,6 +33,7 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(path, args.source) for path in bench["files"]]
     bench["data"] = [cases]
+    bench["plusargs"] = bench["plusargs"] + args.runs
     extra = " ".join(filter(None, [f"+cases={cases}", args.plusargs]))
     bench["plusargs"] = [f"{line} {extra}" for line in bench["plusargs"]]
     if design.get("model", "").startswith("model/"):

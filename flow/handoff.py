@@ -65,7 +65,7 @@ def deliveries(args):
     ]
     for corner, view in CORNERS:
         files.append((f"{level}_{corner}.lib", f"timing view at {corner} (library {level}_{view})",
-                      os.path.join(views, f"{level}_{view}.lib")))
+                      os.path.join(args.libs, f"{level}_{view}.lib")))
     for corner, _ in CORNERS:
         files.append((f"{level}_{corner}.spef", f"parasitics at {corner}, extracted by sign-off",
                       os.path.join(args.signoff, "parasitics", f"{corner}.spef")))
@@ -121,6 +121,7 @@ def section(args, files, target, commit, changed):
         f"commit      {commit}{' (with uncommitted changes to tracked files)' if changed else ''}",
         f"layout      {args.layout}",
         f"parasitics  {args.signoff}/parasitics, sign-off verdict {verdict(args.signoff)}",
+        f"liberty     {args.libs}, written from those parasitics",
     ]
     if args.note:
         lines.append(f"note        {args.note}")
@@ -154,9 +155,9 @@ def write_manifest(args, lines):
         "",
         "Each level's block is written by its hand-off target at make time, with the commit checked out then.",
         "Corners: SS is the slow corner (SS libraries), TT the typical and FF the fast; one set of RC rules serves them all.",
-        "The Liberty views were written by the layout tool, one corner a session, on its own extraction of the",
-        "routed level. That extraction (final.spef in the build folder) is an estimate and is not delivered.",
         "The SPEF files are the sign-off's extraction of each corner, copied from the folder named below.",
+        "The Liberty views were written by the layout tool, one corner a session, from that same extraction of",
+        "their corner (the SPEF beside them). The layout tool's own extraction is not delivered.",
         "The SDC files were written by the layout tool from the committed constraints, with every port budget",
         "resolved to a number. Each delivered copy passed scripts/check_sdc_standalone.py.",
         "",
@@ -177,7 +178,8 @@ def main():
     parser.add_argument("--gds", required=True)
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--layout", required=True, help="build folder of the routed layout, for the manifest")
-    parser.add_argument("--views", required=True, help="folder of the abstract, pin order, Liberty and SDC")
+    parser.add_argument("--views", required=True, help="folder of the abstract, pin order and SDC")
+    parser.add_argument("--libs", required=True, help="folder of the Liberty views from the sign-off's extraction")
     parser.add_argument("--signoff", required=True, help="sign-off output folder with parasitics/CORNER.spef")
     parser.add_argument("--note", default="")
     parser.add_argument("--out", required=True)

@@ -15,5 +15,6 @@ workload = "test=workload +ring_ns=10"
 name = "pwt_lane"
 lef = "build/pwt_lane_1g2/views/pwt_lane.lef"
 gds = "build/pwt_lane_1g2/final.gds"
-lib = { slow = "build/pwt_lane_1g2/views/pwt_lane_slow.lib", typical = "build/pwt_lane_1g2/views/pwt_lane_typical.lib", fast = "build/pwt_lane_1g2/views/pwt_lane_fast.lib" }
+# Timing views written from the lane sign-off's own extraction of each corner
+lib = { slow = "build/signoff_views/pwt_lane_1g2/pwt_lane_slow.lib", typical = "build/signoff_views/pwt_lane_1g2/pwt_lane_typical.lib", fast = "build/signoff_views/pwt_lane_1g2/pwt_lane_fast.lib" }
 

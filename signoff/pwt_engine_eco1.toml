@@ -19,6 +19,7 @@ workload = "test=workload,cases=cases,lane_version=2 +ring_ns=10"
 name = "pwt_lane"
 lef = "build/eco/eco1/pwt_lane/views/pwt_lane.lef"
 gds = "build/eco/eco1/pwt_lane/final.gds"
-lib = { slow = "build/eco/eco1/pwt_lane/views/pwt_lane_slow.lib", typical = "build/eco/eco1/pwt_lane/views/pwt_lane_typical.lib", fast = "build/eco/eco1/pwt_lane/views/pwt_lane_fast.lib" }
+# Timing views written from the lane sign-off's own extraction of each corner
+lib = { slow = "build/signoff_views/pwt_lane_eco1/pwt_lane_slow.lib", typical = "build/signoff_views/pwt_lane_eco1/pwt_lane_typical.lib", fast = "build/signoff_views/pwt_lane_eco1/pwt_lane_fast.lib" }
 report = "build/signoff/pwt_lane_eco1/report.json"
 
