@@ -92,3 +92,6 @@ eco4-handoff: eco4
 	@$(HANDOFF_LEVEL) --revision eco4 --level pwt_engine --gds $(ECO4_ENGINE)/final.gds --netlist $(ECO4_ENGINE)/final.v \
 	  --layout $(ECO4_ENGINE) --views $(ECO4_ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_ECO4_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_engine_eco4 \
 	  --note "the engine of revision eco3 changed in metal and via layers only"
+
+# make eco-handoff hands off eco4 too
+eco-handoff: eco4-handoff

@@ -562,9 +562,11 @@ sign-off figures use 2.71% of VDD and 2.48% of VSS.
 Revisions and hand-off views
 ----------------------------
 
-Three late changes follow the base revision, each made on the routed
+Four late changes follow the base revision, each made on the routed
 databases (the late changes document). Release 1.0 has the base, eco1 and
-eco2; release 1.1 adds eco3, which changes metal and via layers only.
+eco2; release 1.1 adds eco3, which changes metal and via layers only. eco4,
+also in metal and via layers only, mends the ring node and is the revision
+delivered next.
 
 ======== ======================================== ======================================
 revision lane                                     engine
@@ -580,6 +582,9 @@ eco3     a TABLE_LO read or TABLE_HI write with   version 3, with the eco3 lanes
          table select 6 or 7 also sets STATUS     and via layers only
          bit 4; version 3; metal and via layers
          only
+eco4     the eco3 lane                            a lone ring beat for this node is
+                                                  dropped; version 4, with the eco3
+                                                  lanes; metal and via layers only
 ======== ======================================== ======================================
 
 In release 1.1 the eco1 lane kept its ports, pins, pin order, outline and
@@ -593,31 +598,36 @@ none (signoff-engine-eco2-03).
 ============ ============== ====================== ========== ========== ============
 revision     level          sign-off               setup, SS  hold, FF   verdict
 ============ ============== ====================== ========== ========== ============
-base, 1.1    ``pwt_lane``   signoff-1.1-01         +31.4 ps   +5.7 ps    SIGNOFF PASS
-base, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
-eco1, 1.1    ``pwt_lane``   signoff-1.1-01         +16.7 ps   +5.7 ps    SIGNOFF PASS
-eco1, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
-eco2, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
-eco3, 1.1    ``pwt_lane``   signoff-1.1-01         +16.7 ps   +5.7 ps    SIGNOFF PASS
-eco3, 1.1    ``pwt_engine`` signoff-1.1-01         +81.6 ps   +5.9 ps    SIGNOFF PASS
+base         ``pwt_lane``   signoff-eco4-01        +31.4 ps   +5.7 ps    SIGNOFF PASS
+base         ``pwt_engine`` signoff-eco4-01        +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco1         ``pwt_lane``   signoff-eco4-01        +16.7 ps   +5.7 ps    SIGNOFF PASS
+eco1         ``pwt_engine`` signoff-eco4-01        +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco2         ``pwt_engine`` signoff-eco4-01        +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco3         ``pwt_lane``   signoff-eco4-01        +16.7 ps   +5.7 ps    SIGNOFF PASS
+eco3         ``pwt_engine`` signoff-eco4-01        +81.6 ps   +5.9 ps    SIGNOFF PASS
+eco4         ``pwt_engine`` signoff-eco4-01        +81.6 ps   +5.9 ps    SIGNOFF PASS
 base, 1.0    ``pwt_lane``   signoff-lane-05        +38.0 ps   +2.7 ps    SIGNOFF PASS
 base, 1.0    ``pwt_engine`` signoff-engine-07      +105.6 ps  +7.1 ps    SIGNOFF PASS
 ============ ============== ====================== ========== ========== ============
 
-Under ``--release`` on the release's clone, all seven configurations gave
-SIGNOFF PASS with these figures (release-1.1). The base engine's first two
-working runs had failed only their ``record`` check, because the spares moved
-its cell area and setup slack from the figures on record; with those
-renewed, its third working run passed (signoff-1.1-01).
+These runs time each engine's lanes through the lane views written from the
+lane sign-off's extraction (views-01). Release 1.1 had the same figures with
+the earlier views, the engines' hold 0.03 ps higher, and gave SIGNOFF PASS for
+all seven of its configurations under ``--release`` on its clone
+(release-1.1). The eco4 engine kept its base layers, ports, pins, pin order,
+outline and clock tree against eco3, added, removed and moved no cell,
+and rerouted 13 nets; its masks differ from eco3's on M2, M3, V1 and V2
+(eco4-01).
 
 Flat timing of the engine with its lanes gave, in ``func``, +31.2 ps of
-setup at SS and +5.6 ps of hold at FF on the 1.1 base (``make checks`` on the
-data of signoff-1.1-01), and +16.6 ps and +5.6 ps on eco1 (``make
-checks-eco1``); in release 1.0, +34.5 ps and +2.7 ps (signoff-engine-07).
+setup at SS and +5.6 ps of hold at FF on the base (``make checks`` on the
+data of signoff-eco4-01, as on that of signoff-1.1-01), and +16.6 ps and
++5.6 ps on eco1 to eco4 (``make checks-eco1`` to ``make checks-eco4``); in
+release 1.0, +34.5 ps and +2.7 ps (signoff-engine-07).
 
 ``make handoff`` collects the base views and ``make eco-handoff`` those of
 the revisions, in ``build/handoff/REVISION/LEVEL`` for the revisions
-``base``, ``eco1``, ``eco2`` and ``eco3`` and the levels ``pwt_lane`` and
+``base`` and ``eco1`` to ``eco4`` and the levels ``pwt_lane`` and
 ``pwt_engine``. Every folder holds the same set of files, and each revision
 has a ``MANIFEST.txt`` with every file's source and checksum, the commit and
 the sign-off run that gave the parasitics. The manifests of release 1.1 name commit

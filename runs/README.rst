@@ -83,6 +83,11 @@ engine-1g2- routed            +24.5  0     +16.0 6        0     594.0 x 282.7 ho
 03                                                                            cells
 engine-1g2- routed            +21.4  0     +24.1 4        0     594.0 x 282.7 hold margin 24 ps, 27,672
 04                                                                            cells
+eco4-01     late change,      +76.1  0     +12.1 --       0     594.0 x 282.7 metal only on eco3's engine:
+            engine                                                            2 spare gates drop a lone
+                                                                              ring beat, version 4; M2,
+                                                                              M3, V1 and V2 changed;
+                                                                              ``eco4-01-diff.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
@@ -109,3 +114,7 @@ manifests in ``release-1.1/``.
 ``grid-1g2-01.rst`` records the trials of the 1.2 GHz grade's power grid on
 the release 1.1 layouts, and ``signoff-1g2-01.rst`` the sign-off runs of the
 grade.
+
+``views-01.rst`` records the timing views written from the sign-off's
+extraction, and ``signoff-eco4-01.rst`` the sign-off of all eight
+configurations of the 1.1 GHz part with them, on the commit of ``eco4-01``.
