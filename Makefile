@@ -465,7 +465,7 @@ signoff: layouts
 	@$(MAKE) --no-print-directory eco-revisions
 	@$(MAKE) --no-print-directory layouts-1g2
 	@$(MAKE) $(SIGNOFF_PARALLEL_FLAGS) $(addprefix signoff-run-,$(SIGNOFF_ALL))
-	@$(MAKE) --no-print-directory -k checks check-ir-bad checks-eco1 checks-eco2 checks-eco3 checks-eco4 checks-1g2
+	@$(MAKE) --no-print-directory -k checks check-ir-bad check-annotation-bad checks-eco1 checks-eco2 checks-eco3 checks-eco4 checks-1g2
 
 # The 1.2 GHz grade alone: its layouts, its two sign-offs, the lane's first, and its checks
 .PHONY: signoff-1g2

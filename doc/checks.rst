@@ -383,11 +383,19 @@ case                            fault                                        exp
                                 ``--period 833``                             clk a period of 909 ps``
 ``make check-ir-bad-1g2``       the engine's layout with its constraints of  ``FAIL constraints/pwt_engine.func.sdc
                                 909 ps and the limits of 833 ps              gives clk a period of 909 ps``
+``make check-annotation-bad``   the lane's slow-corner view log with two     ``FAIL annotation: 2 drivers ... are
+                                drivers partly without parasitics, and with  partly without parasitics`` and ``FAIL
+                                a loaded register output among the drivers   annotation: 1 drivers without
+                                without them                                 parasitics have loads``
 =============================== ============================================ ==========================================
 
 The drop check needs the engine's layout, so ``make check-ir-bad`` runs apart
 from ``make check-bad`` and not in continuous integration. The same holds for
-``make check-ir-bad-1g2``.
+``make check-ir-bad-1g2``, and for ``make check-annotation-bad``, which needs
+the lane's views from its sign-off run. ``flow/annotation.py`` guards the
+writing of every timing view from the sign-off's extraction: a driver of
+the level that the extraction gives no parasitics may stand only on a net
+without a load.
 
 The cases that depend on the period run in ``make check-bad-1g2``, which is
 part of continuous integration. The ``bad_period`` case must pass the clock

@@ -454,7 +454,7 @@ The output link restarts as described for ``le_tx_up`` and ``le_rx_up`` in
 Late changes
 ------------
 
-Three functional changes follow the base revision on its routed databases.
+Four functional changes follow the base revision on its routed databases.
 
 1. Lane: narrow(x, s) rounds to nearest with ties away from zero before
    saturating: for s > 0 it is sat16(floor((x + 2^(s-1)) / 2^s)) for x >= 0
@@ -467,10 +467,16 @@ Three functional changes follow the base revision on its routed databases.
 3. Lane: a TABLE_LO read or TABLE_HI write with a table select of 6 or 7
    still gives ERROR and now also sets STATUS bit 4. The versions of both
    levels read 3. This change is made in the metal and via layers only.
+4. Engine: the ring node drops a lone beat for this node whatever it is
+   doing, as *Register ring* in *Interfaces* asks, where earlier revisions
+   answered it with a one-beat NOT_SERVED reply while serving or with the
+   core in reset. The engine reads version 4. This change is also made in
+   the metal and via layers only.
 
 The narrowing stage is its own module with a registered output, the credit
-check is one comparison beside the credit counter, and the refusal flag takes
-one more term at its set input, so every change stays local. Each change
+check is one comparison beside the credit counter, the refusal flag takes
+one more term at its set input, and the ring node's drop clears one valid
+bit, so every change stays local. Each change
 also sets the version of the levels that it changes (*Versions* in
 *Interfaces*).
 

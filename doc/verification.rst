@@ -448,10 +448,10 @@ Late changes
 ------------
 
 Each late-change revision runs the same eleven runs on its patched RTL (see
-the late changes document). The model writes the revision's cases with
+the late changes document), and eco4 adds ``ring_lone`` as a twelfth. The model writes the revision's cases with
 rounding, and the patched testbench reads them from the folder that
-``+cases`` names. Every revision passes its versions, and revisions eco2 and
-eco3 also run every test with ``+credit_reserve=1``, so the receiver fails a
+``+cases`` names. Every revision passes its versions, and revisions eco2 to
+eco4 also run every test with ``+credit_reserve=1``, so the receiver fails a
 run if it ever holds more than 15 beats. The patch of eco2 adds an RTL
 assertion that the merge takes no beat with one credit left.
 
@@ -482,10 +482,22 @@ requests in ``regs``, which reads STATUS in lanes that were not accessed, the
 term not gated by the access and the flag set by every ERROR survive every
 run.
 
+The patch of eco4 adds the run ``ring_lone`` to the bench (the runs table
+above), with lone beats for this node and for other nodes. Its monitor takes
+a one-beat packet only where a lone beat for another node has its place, and
+fails on any beat in the place of a lone beat for this node. The run was seen
+to fail on the RTL of eco3 with the beats of the defect (``make
+eco4-bench-on-eco3``), and ``make eco4-mutants`` catches all seven mutants in
+``tests/eco4_mutants``. Four of them, the drop left out, made a cycle late,
+made only while the core is up or made for any node, pass every other run.
+The late changes document gives the runs in full, in section *Late change
+4*.
+
 These targets and ``make bench-version-bad`` run in the four-state simulator
 through ``tests/bench_runs.py``, about a second a run. Continuous integration
 runs every revision's bench in the sign-off's bench check, then
-``eco3-bench-on-eco2`` and ``eco3-mutants`` (``make ci-eco``).
+``eco3-bench-on-eco2``, ``eco3-mutants``, ``eco4-bench-on-eco3`` and
+``eco4-mutants`` (``make ci-eco``).
 
 The sign-off of the eco1 lane (``signoff-lane-eco1-01``) left one mutant in
 the new logic: ``at_top`` held at 0, so a value that shifts to exactly
