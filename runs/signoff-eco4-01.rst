@@ -59,5 +59,29 @@ revisions with hold +5.6 ps at FF, the own drop 0.79% / 0.93%, and every
 revision's spares against the base. ``make handoff`` and ``make
 eco-handoff`` wrote the views of every revision from these runs.
 
-Not run: ``--release``, and the 1.2 GHz grade, whose sign-off is recorded in
-``signoff-1g2-01`` and was not repeated with the new views in this run.
+The 1.2 GHz grade
+-----------------
+
+The grade's layouts were built again from the same commit, and its two
+configurations were run whole once more, the lane at 10 threads without
+``--record`` and the engine at 12 threads with it, the engine timing its
+lanes through the lane views from this run's extraction:
+
+================== ============= ====== ======== ======== ====== ========
+configuration      verdict       passed setup SS hold FF  drop   power
+================== ============= ====== ======== ======== ====== ========
+``pwt_lane_1g2``   SIGNOFF OPEN  25     +35.6 ps +6.69 ps 0.72%  94.5 mW
+``pwt_engine_1g2`` SIGNOFF OPEN  25     +31.5 ps +14.43 ps 1.82% 569.2 mW
+================== ============= ====== ======== ======== ====== ========
+
+Both are open on the testbench's reset count at 833 ps alone (bench,
+coverage, gate-level runs, the lane's mutants and the engine's levels), as in
+``signoff-1g2-01``. The lane's record check compared every recorded figure
+and passed, so its layout reproduced, and the engine wrote the same hold,
++14.432 ps, and power as before. ``make checks-1g2`` passed on the data of
+both runs with the figures of ``signoff-1g2-01`` (flat timing func SS +28.4 /
++23.6 ps and FF +214.9 / +6.6 ps, own drop 0.92% / 0.91%, 29 chains, no
+unknown control output after reset), and ``make handoff-1g2`` wrote the
+grade's views from them.
+
+Not run: ``--release``.
