@@ -684,9 +684,9 @@ levels), clocks, modes, ports and instance names. It is built from the base
 RTL, so it does not carry the ring node's mend of revision eco4: a lone ring
 beat for this node can still come back as a one-beat NOT_SERVED reply. Its views are delivered as
 the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``). Its
-layouts are ``lane-1g2-02`` and ``engine-1g2-04``, and its sign-off record is
-``signoff-1g2-01``, where both levels are OPEN on the locked testbench's items
-(README, *Status*).
+layouts are ``lane-1g2-02`` and ``engine-1g2-04``, and its sign-off records are
+``signoff-1g2-01`` and ``signoff-eco4-01``, where both levels are OPEN on the
+testbench's reset count alone (README, *Status*).
 
 What differs from the 1.1 GHz part:
 

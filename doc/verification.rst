@@ -571,7 +571,7 @@ that it allows and the model documents the one it takes.
 The 1.2 GHz grade
 -----------------
 
-The grade runs the same testbench and cases, locked for its job, with the
+The grade runs the same testbench and cases, which were locked during its work, with the
 clock of its design description (``+period_ns=0.833``), through the
 sign-off's RTL, gate-level, coverage and mutant runs and the project's own
 checks (``make checks-1g2``). Thirteen of the fourteen bench runs pass. Run
@@ -582,5 +582,6 @@ that edge as the first of a core reset, and at the third it still sees
 With the reset asserted inside a cycle the same logic meets the rule above,
 so the miss lies in how the testbench counts an edge that coincides with the
 reset. It stands on the pending list with coverage and mutants, which need
-every run to pass (run record ``signoff-1g2-01``), and the testbench is not
-changed.
+every run to pass (run record ``signoff-1g2-01``). The testbench was not
+changed while it was locked, and a change now would change every
+configuration's bench, so it waits for the grade's next work.
