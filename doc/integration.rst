@@ -323,10 +323,10 @@ synchronizer in the engine. Both clocks must run while a reset is asserted.
 reset          minimum length                          what it clears
 ============== ======================================= ================================
 ``rst_n``      5 ``ring_clk`` and 32 ``clk`` cycles    the control state of the engine
-                                                       and the lanes on ``clk``, but no
-                                                       data register (such as
-                                                       ``le_data`` or the word that
-                                                       TABLE_HI reads)
+                                                       and the lanes on ``clk``, and the
+                                                       registers of both register maps,
+                                                       all but the fetched word behind
+                                                       TABLE_HI; not ``le_data``
 ``ring_rst_n`` 5 ``ring_clk`` and 32 ``clk`` cycles    the ring half of the ring node
                                                        and the crossing on both sides
 ============== ======================================= ================================
@@ -513,6 +513,7 @@ base     1                 1
 eco1     2                 1
 eco2     2                 2
 eco3     3                 3
+eco4     3                 4
 ======== ================= ===================
 
 Power and static drop

@@ -409,11 +409,12 @@ reset       minimum length                              what it clears
 =========== =========================================== ======================
 rst_n       5 ``ring_clk`` cycles and 32 ``clk`` cycles the control state of
                                                         the engine and the
-                                                        lanes on ``clk``, but
-                                                        no data register (such
-                                                        as ``le_data`` or the
-                                                        word that TABLE_HI
-                                                        reads)
+                                                        lanes on ``clk``, and
+                                                        the registers of both
+                                                        register maps, all but
+                                                        the fetched word
+                                                        behind TABLE_HI; not
+                                                        ``le_data``
 ring_rst_n  5 ``ring_clk`` cycles and 32 ``clk`` cycles the ring half of the
                                                         ring node, and the
                                                         crossing on both sides
