@@ -32,6 +32,9 @@ STAMP = python3 flow/stamp.py
 LANE := build/pwt_lane$(GRADE_SUFFIX)
 LANE_VIEWS := $(LANE)/views
 ENGINE := build/pwt_engine$(GRADE_SUFFIX)
+# The routed engine that a grade delivers. The 1.2 GHz grade's carries late change 4 in metal and via
+# layers (eco1g2.mk), so its sign-off, timing views, checks and hand-off read that one.
+ENGINE_DELIVERED := $(if $(GRADE),build/eco/$(GRADE)/pwt_engine,$(ENGINE))
 
 # Pictures come from OpenROAD's viewer, without a display
 VIEW = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
@@ -45,8 +48,11 @@ help:
 	@echo "make ci-flow                         lane through global placement, equivalence, floorplan check"
 	@echo "make check-floorplan                 both placed levels against the floorplan and scan targets"
 	@echo "make check-floorplan-bad             the check must find the faults of tests/cases"
-	@echo "make layouts-1g2                     both levels of the 1.2 GHz grade to GDS and their views; every level"
-	@echo "                                     target of the grade is named after its configuration (pwt_lane_1g2.place)"
+	@echo "make layouts-1g2                     both levels of the 1.2 GHz grade to GDS and their views, and late change 4"
+	@echo "                                     on its engine (make eco-1g2); every level target of the grade is named"
+	@echo "                                     after its configuration (pwt_lane_1g2.place)"
+	@echo "make eco-1g2                         the grade's routed engine changed in metal (ring node, version 5)"
+	@echo "make eco-1g2-bench-on-base           the lone-beat run must fail on the grade's base RTL"
 	@echo "make pwt_lane.bank-loops             the banks' read-add-write loops of the routed lane, cells and wires apart"
 	@echo "make checks-1g2                      the project's checks on the 1.2 GHz grade's sign-off data and placed levels"
 	@echo "make signoff-1g2                     the grade's layouts, both its sign-offs and make checks-1g2"
@@ -417,10 +423,11 @@ pwt_lane.handoff: $(LANE)/final.gds $(LANE_VIEWS)/pwt_lane.lef
 	  --layout $(LANE) --views $(LANE_VIEWS) --signoff $(HANDOFF_LANE_SIGNOFF) \
 	  --libs $(SIGNOFF_VIEWS)/pwt_lane$(GRADE_SUFFIX)
 
-pwt_engine.handoff: $(ENGINE)/final.gds $(ENGINE_VIEWS)/pwt_engine.lef $(ENGINE_VIEWS)/pwt_engine.pins
-	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_engine --gds $(ENGINE)/final.gds --netlist $(ENGINE)/final.v \
-	  --layout $(ENGINE) --views $(ENGINE_VIEWS) --signoff $(HANDOFF_ENGINE_SIGNOFF) \
-	  --libs $(SIGNOFF_VIEWS)/pwt_engine$(GRADE_SUFFIX)
+pwt_engine.handoff: $(ENGINE_DELIVERED)/final.gds $(ENGINE_DELIVERED)/views/pwt_engine.lef $(ENGINE_DELIVERED)/views/pwt_engine.pins
+	@$(HANDOFF_LEVEL) --revision $(HANDOFF_REVISION) --level pwt_engine --gds $(ENGINE_DELIVERED)/final.gds \
+	  --netlist $(ENGINE_DELIVERED)/final.v --layout $(ENGINE_DELIVERED) --views $(ENGINE_DELIVERED)/views \
+	  --signoff $(HANDOFF_ENGINE_SIGNOFF) --libs $(SIGNOFF_VIEWS)/pwt_engine$(GRADE_SUFFIX) \
+	  $(if $(GRADE),--note "the grade's routed engine with late change 4 in metal and via layers only")
 
 # Pictures of both routed levels
 route-pictures: $(LANE)/final.def $(ENGINE)/final.def
@@ -483,6 +490,7 @@ pwt_engine_1g2.%:
 	@$(MAKE) --no-print-directory GRADE=1g2 pwt_engine.$*
 layouts-1g2:
 	@$(MAKE) --no-print-directory GRADE=1g2 layouts
+	@$(MAKE) --no-print-directory GRADE=1g2 eco-1g2
 handoff-1g2:
 	@$(MAKE) --no-print-directory GRADE=1g2 handoff
 

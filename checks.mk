@@ -42,14 +42,17 @@ ci-early: ci-flow $(ENGINE)/synth.v
 	@signoff run signoff/pwt_lane.toml --early $(LANE)/global_legal.def --out build/so-early-lane -j $(SIGNOFF_JOBS)
 	@signoff run signoff/pwt_engine.toml --early $(ENGINE)/synth.v --out build/so-early-engine -j $(SIGNOFF_JOBS)
 
-# testbench of the late-change revisions, on their patched RTL and cases; the benches of eco3 and eco4
-# must also fail on the RTL of the revision before and on every mutant of their change
-ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/eco3/pwt_engine.json build/eco/eco4/pwt_engine.json
+# testbench of the late-change revisions and of the 1.2 GHz grade's engine, on their patched RTL and
+# cases; the benches of eco3 and eco4 must also fail on the RTL of the revision before and on every
+# mutant of their change, and the grade's lone-beat run on the grade's base RTL
+ci-eco: build/eco/eco1/pwt_lane.json build/eco/eco2/pwt_engine.json build/eco/eco3/pwt_engine.json build/eco/eco4/pwt_engine.json \
+  build/eco/1g2/pwt_engine.json
 	@signoff run signoff/pwt_lane_eco1.toml --only lock,design,bench --out build/so-ci-eco1 -j 2
 	@signoff run signoff/pwt_engine_eco2.toml --only lock,design,bench --out build/so-ci-eco2 -j 2
 	@signoff run signoff/pwt_engine_eco3.toml --only lock,design,bench --out build/so-ci-eco3 -j 2
 	@signoff run signoff/pwt_engine_eco4.toml --only lock,design,bench --out build/so-ci-eco4 -j 2
-	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants eco4-bench-on-eco3 eco4-mutants BENCH_JOBS=2
+	@signoff run signoff/pwt_engine_1g2.toml --only lock,design,bench --out build/so-ci-1g2 -j 2
+	@$(MAKE) --no-print-directory eco3-bench-on-eco2 eco3-mutants eco4-bench-on-eco3 eco4-mutants eco-1g2-bench-on-base BENCH_JOBS=2
 
 # everything that continuous integration runs; the four groups run side by side
 # unit tests of the RTL blocks, and the engine with stand-in lanes at three seeds
@@ -74,7 +77,7 @@ CHECKS ?= build/checks
 CHECK_STAGE ?= final
 CHECK_LANE_RUN ?= build/signoff/pwt_lane
 CHECK_ENGINE_RUN ?= build/signoff/pwt_engine
-CHECK_ENGINE_LEF ?= $(ENGINE)/views/pwt_engine.lef
+CHECK_ENGINE_LEF ?= $(ENGINE_DELIVERED)/views/pwt_engine.lef
 ifeq ($(CHECK_STAGE),final)
 CHECK_LANE_NETLIST := $(CHECK_LANE_RUN)/layout/final.v
 CHECK_ENGINE_NETLIST := $(CHECK_ENGINE_RUN)/layout/final.v
@@ -129,8 +132,8 @@ check-m6:
 
 # The engine's share of the static drop with each lane's power drawn along its supply straps
 IR_CONFIG ?= signoff/pwt_engine.common.toml
-IR_ODB ?= $(ENGINE)/final.odb
-IR_ENGINE_DEF ?= $(ENGINE)/final.def
+IR_ODB ?= $(ENGINE_DELIVERED)/final.odb
+IR_ENGINE_DEF ?= $(ENGINE_DELIVERED)/final.def
 CHECK_ENGINE_LIMITS ?= signoff/pwt_engine$(GRADE_SUFFIX).limits.toml
 CHECK_LANE_LIMITS ?= signoff/pwt_lane$(GRADE_SUFFIX).limits.toml
 ir_inputs = --odb $(IR_ODB) --engine-def $(IR_ENGINE_DEF) --lane-def $(CHECK_LANE_DEF) \

@@ -37,7 +37,9 @@ eco-revisions: eco1 eco2 eco3 eco4
 # Revision eco3 so far: its sources, cases and design descriptions
 eco3-source: $(ECO)/eco3/pwt_lane.json $(ECO)/eco3/pwt_engine.json
 
-# Sources of a revision, with its cases
+# Sources of a revision, with its cases. Every revision of the 1.1 GHz grade carries late change 1, so
+# its cases narrow with rounding; the 1.2 GHz grade's revision (eco1g2.mk) keeps the base's truncation.
+eco_rounding = $(if $(filter eco%,$(1)),--rounding)
 $(ECO)/%/source.stamp: FORCE
 	@mkdir -p $(ECO)/$*
 	@$(STAMP) $@ $(ECO_SOURCES) $($*_PATCHES)
@@ -47,7 +49,7 @@ $(ECO)/%/source/done: $(ECO)/%/source.stamp
 	@mkdir -p $(ECO)/$*/source
 	@cp -r rtl tb model $(ECO)/$*/source/
 	@for patch in $($*_PATCHES); do patch -p1 -s -d $(ECO)/$*/source < $$patch || exit 1; done
-	@python3 $(ECO)/$*/source/model/gen_cases.py --rounding --out $(ECO)/$*/source/tests/cases > $(ECO)/$*/cases.log
+	@python3 $(ECO)/$*/source/model/gen_cases.py $(call eco_rounding,$*) --out $(ECO)/$*/source/tests/cases > $(ECO)/$*/cases.log
 	@touch $@
 
 $(ECO)/%/design.stamp: $(ECO)/%/source/done FORCE
@@ -297,3 +299,6 @@ eco3-mutants: $(ECO)/eco3/pwt_engine.json
 # Revisions eco3 and eco4, made in metal and via layers only
 include eco3.mk
 include eco4.mk
+
+# Late change 4 on the 1.2 GHz grade, in metal and via layers only
+include eco1g2.mk

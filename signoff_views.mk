@@ -35,10 +35,10 @@ $(SIGNOFF_VIEWS)/$(1)/$(2)_typical.lib $(SIGNOFF_VIEWS)/$(1)/$(2)_fast.lib: $(SI
 signoff-views-$(1): $(SIGNOFF_VIEWS)/$(1)/$(2)_slow.lib
 endef
 
-# Both levels of the grade being built, then the revisions of the 1.1 GHz grade. The engine of eco1 is
+# Both levels of the grade being built (the engine that it delivers), then the revisions of the 1.1 GHz grade. The engine of eco1 is
 # the base engine's layout around the eco1 lanes, with parasitics from its own sign-off run.
 $(eval $(call signoff_views,pwt_lane$(GRADE_SUFFIX),pwt_lane,$(LANE)/final.odb,$(MEMORY_LEFS),$(LANE_SDC)))
-$(eval $(call signoff_views,pwt_engine$(GRADE_SUFFIX),pwt_engine,$(ENGINE)/final.odb,$(ENGINE_MACRO_LEFS),$(ENGINE_SDC),pwt_lane$(GRADE_SUFFIX)))
+$(eval $(call signoff_views,pwt_engine$(GRADE_SUFFIX),pwt_engine,$(ENGINE_DELIVERED)/final.odb,$(ENGINE_MACRO_LEFS),$(ENGINE_SDC),pwt_lane$(GRADE_SUFFIX)))
 ifeq ($(GRADE),)
 $(eval $(call signoff_views,pwt_lane_eco1,pwt_lane,$(ECO1_LANE)/final.odb,$(MEMORY_LEFS),$(LANE_SDC)))
 $(eval $(call signoff_views,pwt_lane_eco3,pwt_lane,$(ECO3_LANE)/final.odb,$(MEMORY_LEFS),$(LANE_SDC)))
