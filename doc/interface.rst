@@ -143,8 +143,8 @@ A reply copies the request's header with bit 27 set and the status filled
 in. Its data beat is zero unless it answers a successful read. A lone valid
 beat after an idle cycle (the tail of a packet cut by a ring reset) is taken
 as a header: if it is a request for this node it is dropped without a reply,
-and otherwise it is passed on as a one-beat packet. Revisions before eco4
-break this rule for a lone beat for this node that comes while the node is
+and otherwise it is passed on as a one-beat packet. Engines that read
+versions 1 to 3 (revisions base to eco3) break this rule for a lone beat for this node that comes while the node is
 serving a request or sees the core in reset: they answer it with a one-beat
 NOT_SERVED reply in its place.
 
@@ -291,6 +291,8 @@ eco3     STATUS bit 4 for table selects 6 and 7   3               3
          (lane), versions of both levels
 eco4     a lone ring beat for this node dropped   3               4
          (engine)
+1g2      the 1.2 GHz grade: the base with eco4's  1               5
+         change alone (engine)
 ======== ======================================== =============== ================
 
 Each version bit is driven by one of a pair of tie cells, one high and one

@@ -17,6 +17,9 @@ eco3     both       STATUS bit 4 also for table selects 6 and 7,     ``eco/eco3_
                     version 3 at both levels; metal only
 eco4     pwt_engine the ring node drops a lone beat for this node,   ``eco/eco4_lone_beat.patch``
                     engine version 4; lanes as in eco3; metal only
+1g2      pwt_engine the 1.2 GHz grade's engine, built from the base  ``eco/1g2_lone_beat.patch``
+                    RTL, gets eco4's change to the ring node alone,
+                    engine version 5; the grade's lanes; metal only
 ======== ========== ================================================ ==================================
 
 Revision eco1 changes only the lane. The engine of eco1 is the frozen engine
@@ -24,7 +27,9 @@ database around the changed lanes, so its GDS is merged again and its timing
 views and constraints are written again with the eco1 lanes inside. Revision
 eco2 adds the engine's change to eco1, eco3 adds the lane's refusal flag
 and the version of both levels to eco2, and eco4 mends the engine's ring node
-of eco3. Each patch sets the versions of the
+of eco3. The 1.2 GHz grade is built from the base RTL, and its delivered
+engine carries the ring node's change of eco4 and nothing of eco1 to eco3
+(*Late change 4 on the 1.2 GHz grade*). Each patch sets the versions of the
 levels that it changes (*Versions* in the interface document), so LANE_INFO
 and ENGINE_INFO tell the revisions apart.
 
@@ -321,3 +326,31 @@ comparison finds 13 nets changed, all of them by the edits. M2, M3, V1 and V2
 differ from eco3's GDS (``runs/eco4-01.rst``). The new paths are on
 ``ring_clk`` and have 64 ps of hold slack at FF in the flow.
 
+
+Late change 4 on the 1.2 GHz grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1.2 GHz grade is built from the base RTL, so its ring node breaks the
+rule in the same way. Its delivered engine gets the change of eco4 and
+nothing else: ``eco/1g2_lone_beat.patch`` is eco4's change of
+``pwt_ring_side`` and of the bench on the base RTL, with the engine's version
+set to 5, a value that no other revision reads. The grade's lanes keep
+version 1 and are not changed.
+
+``make eco-1g2`` (part of ``make layouts-1g2``) starts from the grade's routed
+engine and works as ``make eco4`` does, with the grade's constraints and lane
+views: ``flow/eco4_map.py`` takes the NAND2 and AND2 of spare island
+``spare_10``, 25.3 um from the valid register, and moves the load of version
+bit 2 to the high tie of its pair (1 to 5). The DEF comparison finds 9 nets
+changed, all of them by the edits, and every cell in place. M2, M3, V1 and
+V2 differ from the grade's GDS (``runs/eco1g2-01.rst``). The new paths are on
+``ring_clk`` with 61 ps of hold slack at FF in the flow, and the moved
+version bit has 61 ps at FF and 414 ps of setup at SS on ``clk``.
+
+The grade's bench gains the lone-beat run at ``+ring_ns=1 +seed=14``, its
+twelfth. It passes on the changed grade, and ``make eco-1g2-bench-on-base``
+passes only if it fails on the grade's base RTL with the beats of the defect
+(``0064c933`` answered as ``0964c933`` while a request is served, and
+``04ee845b`` as ``0dee845b`` in a core reset) and ENGINE_INFO reading 1. It
+is in CI. The mutants of eco4 are not run on the grade's RTL; the ring node's
+change is the same text as eco4's.

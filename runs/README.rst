@@ -88,6 +88,12 @@ eco4-01     late change,      +76.1  0     +12.1 --       0     594.0 x 282.7 me
                                                                               ring beat, version 4; M2,
                                                                               M3, V1 and V2 changed;
                                                                               ``eco4-01-diff.png``
+eco1g2-01   late change,      +21.4  0     +24.1 --       0     594.0 x 282.7 metal only on the grade's
+            engine                                                            engine (engine-1g2-04): 2
+                                                                              spare gates drop a lone
+                                                                              ring beat, version 5; M2,
+                                                                              M3, V1 and V2 changed;
+                                                                              ``eco1g2-01-diff.png``
 =========== ================= ====== ===== ===== ======== ===== ============= ===========================
 
 Release 1.0 (commit ``51805c5``) rebuilt ``lane-08``, ``engine-10`` and the
@@ -113,7 +119,8 @@ manifests in ``release-1.1/``.
 
 ``grid-1g2-01.rst`` records the trials of the 1.2 GHz grade's power grid on
 the release 1.1 layouts, and ``signoff-1g2-01.rst`` the sign-off runs of the
-grade.
+grade. ``signoff-1g2-02.rst`` records the sign-off of the grade's engine with
+late change 4 (``eco1g2-01``).
 
 ``views-01.rst`` records the timing views written from the sign-off's
 extraction, and ``signoff-eco4-01.rst`` the sign-off of all eight
