@@ -53,8 +53,9 @@ clocks          propagated through the tree                   ideal
 Speed grades
 ------------
 
-The 1.2 GHz grade is the same RTL in the same outlines with ``clk`` at 833 ps
-instead of 909 ps, and the checks are the same for both grades. The period of
+The 1.2 GHz grade is the base RTL in the same outlines with ``clk`` at 833 ps
+instead of 909 ps, its engine changed in metal by late change 4, and the
+checks are the same for both grades. The period of
 ``clk`` is an input of every check that depends on it (``--period``, in ps),
 which the make files take from ``CLK_PERIOD_PS``. Those checks also read the
 grade's functional constraints and limits. The shift constraints are shared.
@@ -83,7 +84,9 @@ both placed levels to the floorplan and scan targets, with the grade's
 settings read over the base's (``--settings`` twice), and checks with
 ``scripts/check_spares.py`` that every spare and revision-ID tie of the
 placement is still there, with its cell, place and orientation, in the final
-layout. Without the grade's layouts every check fails on its missing inputs.
+layout. The engine's drop check and abstract are those of the engine that
+the grade delivers, the one with late change 4 (``build/eco/1g2/pwt_engine``).
+Without the grade's layouts every check fails on its missing inputs.
 
 Scan shift
 ----------

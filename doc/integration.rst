@@ -514,6 +514,7 @@ eco1     2                 1
 eco2     2                 2
 eco3     3                 3
 eco4     3                 4
+1g2      1                 5
 ======== ================= ===================
 
 Power and static drop
@@ -676,17 +677,21 @@ file or calls the sign-off's procedures.
 The 1.2 GHz grade
 -----------------
 
-The 1.2 GHz grade is a second implementation of the same RTL for the
+The 1.2 GHz grade is a second implementation of the base RTL for the
 accelerator's faster part, with ``clk`` at 833 ps. It drops into the same chip
 floorplan as the 1.1 GHz engine: the outline (594.000 x 282.690 um), pins, pin
 order, layers, M6 reservation, bump phase and supply straps on M9 are the
-same, and so are the memories, spares, revision IDs (versions 1 at both
-levels), clocks, modes, ports and instance names. It is built from the base
-RTL, so it does not carry the ring node's mend of revision eco4: a lone ring
-beat for this node can still come back as a one-beat NOT_SERVED reply. Its views are delivered as
-the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``). Its
-layouts are ``lane-1g2-02`` and ``engine-1g2-04``, and its sign-off records are
-``signoff-1g2-01`` and ``signoff-eco4-01``, where both levels are OPEN on the
+same, and so are the memories, spares, revision IDs, clocks, modes, ports and
+instance names. Of the four late changes its engine as delivered carries
+late change 4 alone, made in metal and via layers on the grade's routed
+engine (``eco1g2-01``): a lone ring beat for this node is dropped, and the
+engine reads version 5. Its lanes read version 1, narrow by truncation and
+leave STATUS bit 4 as it is on a table select of 6 or 7, and its merge takes
+a beat while one or more credits remain, as in the base revision. Its views are
+delivered as the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``).
+Its layouts are ``lane-1g2-02`` and ``engine-1g2-04`` with ``eco1g2-01``, and
+its sign-off records are ``signoff-1g2-01`` and ``signoff-eco4-01`` for the
+lane and ``signoff-1g2-02`` for the engine, where both levels are OPEN on the
 testbench's reset count alone (README, *Status*).
 
 What differs from the 1.1 GHz part:
@@ -763,11 +768,17 @@ Known limits
 - The late change of eco2 is reached by two bench runs (``regs`` and
   ``credit``) and by an RTL assertion (the verification plan, section Output
   link at its last credits).
-- Revisions before eco4 answer a lone ring beat for this node with a
-  one-beat NOT_SERVED reply while the node is serving or sees the core in
-  reset, instead of dropping it. Such a beat comes only from a packet cut by
-  a ring reset, and a ring master used with them must skip a one-beat
-  reply.
+- Engines that read versions 1 to 3 (revisions base to eco3) answer a lone
+  ring beat for this node with a one-beat NOT_SERVED reply while the node is
+  serving or sees the core in reset, instead of dropping it. Such a beat
+  comes only from a packet cut by a ring reset, and a ring master used with
+  them must skip a one-beat reply. The 1.2 GHz grade as delivered (version 5)
+  drops it.
+- The 1.2 GHz grade is not signed off: both levels are OPEN on one run of the
+  testbench at 833 ps, which counts a ``clk`` edge in the same step as the
+  reset's fall, and on the checks that need every run to pass (bench,
+  gate-level runs, coverage and mutants; signoff-1g2-02). Its lanes and
+  merge carry none of late changes 1 to 3.
 - The engine of eco1 has no frozen check, because its layout is the base
   engine's own DEF, which the sign-off refuses to compare with itself
   (signoff-engine-eco1-01). The lane's revision has its own.

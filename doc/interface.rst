@@ -96,8 +96,9 @@ then whole results.
 Between beats ``le_valid`` and ``le_first`` are low and ``le_data`` holds
 the last beat sent. From a core reset until the first beat after it,
 ``le_data`` is undefined. When every lane holds a whole contribution and the
-engine holds credits for three beats (four credits from revision eco2 on,
-which keeps one), the result's three beats leave on consecutive cycles. The
+engine holds credits for three beats (four credits in engines that read
+versions 2 to 4, revisions eco2 to eco4, which keep one), the result's three
+beats leave on consecutive cycles. The
 engine sends a beat only with a credit in hand. In this revision the merge
 tree takes a beat from the lanes while one or more credits remain, counting
 the beats already on their way east.
@@ -144,9 +145,9 @@ in. Its data beat is zero unless it answers a successful read. A lone valid
 beat after an idle cycle (the tail of a packet cut by a ring reset) is taken
 as a header: if it is a request for this node it is dropped without a reply,
 and otherwise it is passed on as a one-beat packet. Engines that read
-versions 1 to 3 (revisions base to eco3) break this rule for a lone beat for this node that comes while the node is
-serving a request or sees the core in reset: they answer it with a one-beat
-NOT_SERVED reply in its place.
+versions 1 to 3 (revisions base to eco3) break this rule for a lone beat for
+this node that comes while the node is serving a request or sees the core in
+reset: they answer it with a one-beat NOT_SERVED reply in its place.
 
 If the ring half sees the core in reset at any time before the reply of a
 served request leaves, the reply is NOT_SERVED, even where the access had
@@ -244,8 +245,9 @@ write to a read-only register is ignored and answered OK. An unused address
 gives ERROR. A TABLE_LO read, a TABLE_HI
 write or a SHIFT write while the lane runs or is busy gives ERROR and sets
 STATUS bit 4. A TABLE_LO read or TABLE_HI write with a table select of 6 or
-7 gives ERROR as well. From revision eco3 on it also sets STATUS bit 4, and
-in the earlier revisions it leaves the bit as it is. An access that gives
+7 gives ERROR as well. Lanes that read version 3 (revisions eco3 and eco4)
+also set STATUS bit 4 for it, and lanes that read versions 1 and 2 leave the
+bit as it is. An access that gives
 ERROR changes nothing else, not even the table address. TABLE_LO writes and
 TABLE_HI reads are always allowed.
 

@@ -472,7 +472,9 @@ Four functional changes follow the base revision on its routed databases.
    doing, as *Register ring* in *Interfaces* asks, where earlier revisions
    answered it with a one-beat NOT_SERVED reply while serving or with the
    core in reset. The engine reads version 4. This change is also made in
-   the metal and via layers only.
+   the metal and via layers only. The 1.2 GHz grade's engine, built from
+   the base RTL, takes this change alone in metal and via layers and reads
+   version 5.
 
 The narrowing stage is its own module with a registered output, the credit
 check is one comparison beside the credit counter, the refusal flag takes

@@ -571,17 +571,27 @@ that it allows and the model documents the one it takes.
 The 1.2 GHz grade
 -----------------
 
-The grade runs the same testbench and cases, which were locked during its work, with the
-clock of its design description (``+period_ns=0.833``), through the
-sign-off's RTL, gate-level, coverage and mutant runs and the project's own
-checks (``make checks-1g2``). Thirteen of the fourteen bench runs pass. Run
-``ring`` with ``+ring_ns=1 +seed=8`` fails at 38,659.1 ns: its reset step
-asserts ``rst_n`` in the same 1 ps step as a ``clk`` edge, the testbench counts
-that edge as the first of a core reset, and at the third it still sees
-``mp_ready`` high, because the output register drops it at that very edge.
-With the reset asserted inside a cycle the same logic meets the rule above,
-so the miss lies in how the testbench counts an edge that coincides with the
-reset. It stands on the pending list with coverage and mutants, which need
-every run to pass (run record ``signoff-1g2-01``). The testbench was not
-changed while it was locked, and a change now would change every
-configuration's bench, so it waits for the grade's next work.
+The grade's lane runs the base testbench and cases. Its engine carries late
+change 4 (version 5), so it runs the testbench of eco4, which is the base one
+with the lone-beat run and a plusarg for a revision's own cases, on the base
+cases written again by the model for version 5, and the lone-beat run at
+``+ring_ns=1 +seed=14`` is its twelfth run. Both levels run with the clock of
+their design description (``+period_ns=0.833``), through the sign-off's RTL,
+gate-level, coverage and mutant runs and the project's own checks (``make
+checks-1g2``). At both levels one run fails: run ``ring`` with ``+ring_ns=1
++seed=8`` fails at 38,659.1 ns. Its reset step asserts ``rst_n`` in the same
+1 ps step as a ``clk`` edge, the testbench counts that edge as the first of a
+core reset, and at the third it still sees ``mp_ready`` high, because the
+output register drops it at that very edge. With the reset asserted inside
+a cycle the same logic meets the rule above, so the miss lies in how the
+testbench counts an edge that coincides with the reset. It stands on the
+pending list with coverage and mutants, which need every run to pass (run
+records ``signoff-1g2-01`` and ``signoff-1g2-02``). In ``signoff-1g2-01`` the
+engine's mutant check had run, its clean run passing run ``ring`` seed 8 on
+the RTL as the sign-off's synthesis reads it; with the engine's bench of
+eco4 that clean run fails at the same step, so the mutants row now covers
+both levels. Why the order of the two events in that step changed with the
+bench was not looked into. The mutants of late change 4 were run on eco4's
+RTL (*Late changes*), whose ring node is the grade's. The testbench's reset
+count is not mended, since a change to it changes every configuration's
+bench, so it waits for the grade's next work.
