@@ -690,9 +690,10 @@ leave STATUS bit 4 as it is on a table select of 6 or 7, and its merge takes
 a beat while one or more credits remain, as in the base revision. Its views are
 delivered as the revision ``1g2`` (``make handoff-1g2``, ``build/handoff/1g2``).
 Its layouts are ``lane-1g2-02`` and ``engine-1g2-04`` with ``eco1g2-01``, and
-its sign-off records are ``signoff-1g2-01`` and ``signoff-eco4-01`` for the
-lane and ``signoff-1g2-02`` for the engine, where both levels are OPEN on the
-testbench's reset count alone (README, *Status*).
+its sign-off records are ``signoff-1g2-01`` and ``signoff-1g2-02``, the
+latter on the delivered engine, where both levels are OPEN on the
+testbench's reset count alone (README, *Status*). The figures below are the
+same in both.
 
 What differs from the 1.1 GHz part:
 

@@ -35,14 +35,14 @@ pwt_engine_1g2,core_area_um2,166189
 pwt_engine_1g2,die_area_um2,167918
 pwt_engine_1g2,excepted_endpoints,344
 pwt_engine_1g2,exceptions,14
-pwt_engine_1g2,hold_slack_ns,0.014432
+pwt_engine_1g2,hold_slack_ns,0.014433
 pwt_engine_1g2,max_delays_ns,10.833
 pwt_engine_1g2,period_ns,0.833
 pwt_engine_1g2,power_mw,569.158
-pwt_engine_1g2,setup_slack_ns,0.03152
-pwt_engine_1g2,synth_cells,18093
+pwt_engine_1g2,setup_slack_ns,0.031521
+pwt_engine_1g2,synth_cells,18105
 pwt_engine_1g2,timed_endpoints,22887
-pwt_engine_1g2,wire_length_um,310986
+pwt_engine_1g2,wire_length_um,311104
 pwt_engine_eco1,bench_box_interval_cycles,2048
 pwt_engine_eco1,bench_credit_level_0_cycles,6886
 pwt_engine_eco1,bench_credit_level_1_cycles,14326
