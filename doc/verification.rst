@@ -243,7 +243,7 @@ run                             checks                                          
 ``+test=ring +ring_ns=1``       the same sweeps in each ``clk`` cycle of the    R6, ring-to-core
 ``+seed=8``                     transfer                                        transfer
 ``+test=ring_lone +ring_ns=1``  lone beats for this node at an idle node, 1 to  lone beats, late
-``+seed=14`` (eco4 on)          16 cycles after a served request and during a   change 4
+``+seed=14`` (eco4, 1.2 GHz)    16 cycles after a served request and during a   change 4
                                 core reset; requests after ring resets at
                                 offsets 0 to 7; lone beats for other nodes;
                                 random accesses among beats, 30% of them lone
@@ -448,9 +448,10 @@ Late changes
 ------------
 
 Each late-change revision runs the same eleven runs on its patched RTL (see
-the late changes document), and eco4 adds ``ring_lone`` as a twelfth. The model writes the revision's cases with
-rounding, and the patched testbench reads them from the folder that
-``+cases`` names. Every revision passes its versions, and revisions eco2 to
+the late changes document), and eco4 adds ``ring_lone`` as a twelfth, as
+does the 1.2 GHz grade's engine (*The 1.2 GHz grade* below). The model
+writes the revision's cases with rounding (the grade's without), and the
+patched testbench reads them from the folder that ``+cases`` names. Every revision passes its versions, and revisions eco2 to
 eco4 also run every test with ``+credit_reserve=1``, so the receiver fails a
 run if it ever holds more than 15 beats. The patch of eco2 adds an RTL
 assertion that the merge takes no beat with one credit left.
