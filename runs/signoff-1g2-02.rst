@@ -50,7 +50,8 @@ The engine's second run, with ``--record``, is OPEN on the testbench's reset
 count alone: bench (15 of 16; the failing item is run ``ring`` seed 8), coverage,
 gate-level runs (the same run on the synthesized and final netlists),
 mutants, and ``levels``, which carries the lane's open items. The lone-beat
-run passes, and so does every other bench run. The frozen check against the
+run passes on the RTL and, from all four starting states, on the
+synthesized and the final netlist, and so does every other bench run. The frozen check against the
 grade's routed engine passed all 19 items (base layers, ports, pins, pin
 order, outline, clock tree, V3 and every layer above): no cell added,
 removed, moved or resized, 9 nets rerouted. Equivalence of the final
