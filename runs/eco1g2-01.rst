@@ -34,7 +34,9 @@ in that simulator, run ``ring`` at ``+ring_ns=1 +seed=8`` included (see
 ``signoff-1g2-02.rst`` for the sign-off's own runs). The lone-beat run
 dropped 34 of 34 lone beats for this node and passed 20 of 20 for other
 nodes; of the requests sent 0 to 7 ring cycles after a ring reset, 2 were
-lost in the reset and 6 served.
+lost in the reset and 6 served. At ``+ring_ns=10`` the lone-beat run was run
+once outside make, in the same simulator at seeds 14 and 3, and passed on
+the changed RTL.
 
 ``make eco-1g2-bench-on-base`` runs the lone-beat run on the grade's base
 RTL::
